@@ -1,0 +1,2 @@
+include = "signoff/maggiore.limits.toml"
+design = "design.json"
