@@ -254,7 +254,7 @@ one-cycle pulse.
      - A request is pending or the core is running a job
    * - 107
      - ``pending``
-     - A request is pending (raised and not yet answered by the core)
+     - A request is pending (raised, and the handshake not yet idle again)
    * - 108
      - ``go_lost``
      - Sticky: a pending request was dropped by a core reset
@@ -322,7 +322,7 @@ A go is carried to the core by a four-phase request and acknowledge. The ring
 raises the request at the update, and holds the job registers unchanged until
 the handshake is back to idle. The core answers a request once it has no job
 running, captures the job registers and starts the job. The request is pending
-from the update until the ring has seen the acknowledge, two to three
+from the update until the handshake is idle again, which is five to six
 ``ring_clk`` cycles after the core takes it. A second go while a request is
 pending is refused (``go_refused``). A go while the core is running a job and
 no request is pending stays pending and starts when that job ends.

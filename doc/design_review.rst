@@ -1,0 +1,128 @@
+Maggiore-IZE design review
+==========================
+
+The plan was reviewed by working concrete cases through it. Findings 1 to 7
+come from the plan's review and findings 8 to 11 from a second review of the
+plan. Every fix is in Specification or Interface.
+The results of the tests and runs named here are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - At ``LANES`` = 2, sinc, step 5/128, point ``k`` is in P1 with its row on
+       the coefficient macro's output and point ``k + 1`` is in P0. ``out_ready``
+       is low, so the gated stages hold, but a free-running macro reads point
+       ``k + 1``'s address at the next edge and P2 later takes that row for
+       point ``k``. Every stall at a changing phase corrupts one point per
+       lane, and holding chip enable low gives X on the read data.
+     - serious
+     - The coefficient macro is clocked through the lane's P1 clock gate,
+       enabled when P1 advances or a row is written, so a held stage gives
+       it no edge.
+     - Bench run ``stalls``, bit-exact with 25% of cycles dropped at a step
+       whose phase changes every point, and a drop in the cycle after a read
+   * - 2
+     - With a five-row queue at step 3, ``LANES`` = 2, start 3.0, rows stay
+       queued from P0 to P2 while pairs arrive, and a cycle-by-cycle trace
+       gives 8 points per lane in 12 cycles, 67% of the rate. At ``LANES`` =
+       3, step 8/3, all five rows are busy in every cycle.
+     - serious
+     - Extraction moves into P1 and reads the first three rows of an eight-row
+       shifting queue, and the window waits a stage for its coefficient row.
+       Specification, Throughput gives the plan's trace.
+     - Bench run ``workload`` at step 3
+   * - 3
+     - A go raises the request at ring edge R0, the core acknowledges about
+       3 ns later, and the ring drops the request 20 to 30 ns after that. A
+       core reset at 8 ns ends the job after about five beats, and at 12 ns
+       the core still sees the request high, starts the job again and waits
+       for beats that never come. Both resets at their minimum lengths in the
+       first phase also restart a cancelled job.
+     - serious
+     - After its reset the core takes a request only once it has seen it low.
+       A request pending across a core reset is answered without the job, and
+       the ring reports the go as lost.
+     - Bench runs ``core_reset`` and ``both_resets``, in each phase of the
+       handshake, each followed by a new job that completes
+   * - 4
+     - Job A has 100 beats and 20,000 points at step 1/128. Job B's
+       coefficient beats arrive at cycle 200 and wait, B's go arrives at
+       cycle 5,000, and A ends near cycle 10,100. B then starts, and the
+       coefficient beats still waiting upstream are dropped as mid-job beats,
+       so B runs on stale rows.
+     - serious
+     - A coefficient beat is written once the previous job's lanes have
+       finished, also while the next job waits for its first sample beat.
+       Only beats between a job's first and last sample beat are dropped and
+       flagged.
+     - Bench run ``coefficients``, with beats before and after the go of a
+       waiting job and one mid-job beat that must be dropped and flagged
+   * - 5
+     - The 267 signal pins of each SRAM lie on its 84 um west edge. With the
+       second macro of each pair mirrored, T0o and T1e both put their pins at
+       x = 49.44 um and the channels face macro backs, so five of the six
+       macros cannot be reached.
+     - serious
+     - The west macro of each pair is mirrored (``MY``) and the east one is
+       left in ``R0``, so both face the channel between them.
+     - Floorplan check in CI, on each macro's orientation and pin side against
+       its channel
+   * - 6
+     - ``core_rst_n`` sampled low at edge 0 reaches the replicated stage at
+       edge 1 and clears ``tile_ready`` at edge 2, so a beat can still be
+       taken at edge 1. Gating the ports from the pin instead would leave
+       about 20 ps (941 - 28 - 470 - 423).
+     - minor
+     - "In reset" means the registered reset, and Interface, Resets gives its
+       delay from the pin on entry and on exit.
+     - Bench runs ``core_reset`` and ``ring_reset``, with beats offered in
+       every cycle around each reset edge
+   * - 7
+     - The utilization is 53.9% over the core less the keep-out and 49.4%
+       over the whole core. Read as the whole-core figure, 54% shrinks the
+       core to about 203 x 127 um, and the macro row overruns the room west of
+       the keep-out by about 1 um.
+     - minor
+     - No change. The keep-out can hold no cells, so the placeable core is the
+       right base. Specification, Floorplan says so and names 15 um channels as
+       the fallback.
+     - Floorplan check in CI, which reports the utilization both ways
+   * - 8
+     - A core reset while ``out_ready`` is low, or while the job is idle,
+       cannot clear the pipeline's valid bits, because the gated stages get no
+       edge. Up to nine old beats leave after the reset, and the same happens
+       at power-up.
+     - serious
+     - The registered core reset is ORed into the enable of every clock gate.
+     - Bench run ``core_reset``, with resets from random traffic with
+       ``out_ready`` low throughout and with the job idle
+   * - 9
+     - A status read through the ring while a job request waits overwrites the
+       job registers before the core has taken them.
+     - serious
+     - While a request is pending an update loads the status and leaves the
+       job registers, and a go written then is refused (``go_refused``).
+     - Bench run ``ring``, with a status poll while a job is pending
+   * - 10
+     - After a core reset in mid-segment, the controller goes on sending the
+       old segment, and the next job takes its remaining beats as its own.
+     - serious
+     - The controller cancels its segment on a core reset or a lost go, and
+       writes the next go only after that (Interface, Resets).
+     - Bench run ``core_reset``, with a controller model that is not reset
+   * - 11
+     - A compositor that waits for ``out_valid`` before raising ``out_ready``
+       hangs the block, since with ``out_ready`` low no stage advances and no
+       beat reaches the empty output queue.
+     - serious
+     - ``out_ready`` must not depend on ``out_valid`` (Interface, Output flow
+       control).
+     - A directed section of a bench run that holds ``out_ready`` low after a
+       go

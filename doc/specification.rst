@@ -1,0 +1,864 @@
+Maggiore-IZE specification
+==========================
+
+Maggiore-IZE redraws oscilloscope zoom windows from stored records. For each
+job the acquisition memory controller streams one segment of a record into the
+tile port, and the block returns points at ``start + k * step``, each an
+interpolated 12-bit value with the minimum and maximum of the raw samples that
+the point stepped over. That envelope keeps a glitch visible when it is
+narrower than the zoom step. A point is filtered with an 8-tap sinc or a 4-tap
+cubic kernel from its lane's coefficient table, or with linear weights where
+the window is too steep for either.
+
+The block is one flat ASAP7 block for 1.0625 GHz (941 ps) at SS, 0.63 V and
+100 C, with hold timed at FF as well. It has two lanes (``LANES`` =
+2), each producing one point per cycle, and six ``fakeram_256x128`` SRAMs. The
+ports, the register ring and every cycle-level rule that a test needs are in
+Interface. This note gives the structure behind them, with the pipeline, the
+clocks, the floorplan and the verification plan.
+
+Function and data flow
+----------------------
+
+Data flows from west to east. Sample beats are written into the tile buffers,
+read back two rows at a time into the prefetch queue, and cut into eight-sample
+windows, one per lane. Each lane filters its window, tests its slope, and
+forms the envelope. The output port packs the lanes' points into beats for the
+compositor. The register ring and its crossing, ``job_sync``, sit in the south
+on their own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``tile_port``
+     - Beat buffer, tag routing, beat count, ``tile_ready``
+   * - ``tile_buffer``
+     - Four tile SRAMs, write addressing, fill and drain ownership of each tile
+   * - ``row_prefetch``
+     - Pair reads into the eight-row queue, edge rows
+   * - ``position``
+     - Job control, lane positions and phases, the decision to let a group in
+   * - ``window_extract``
+     - Per lane, eight samples from the first three queue rows
+   * - ``lane`` (x ``LANES``)
+     - Coefficient SRAM, multipliers and sum, linear path, slope test,
+       rounding and select, envelope
+   * - ``output_port``
+     - Slot packing, two-entry output queue, ``out_ready`` register bank
+   * - ``ring``
+     - Ring segment, job registers, status capture (``ring_clk``)
+   * - ``job_sync``
+     - Job request and acknowledge, status back to the ring
+
+SRAMs, clock gates and synchronizers are instantiated only through their
+wrappers (``sram_256x128``, ``clock_gate`` and ``synchronizer``).
+
+Tile port
+~~~~~~~~~
+
+The port takes beats into a two-entry buffer. ``tile_ready`` comes from a
+register that looks at the buffer's state after the previous edge, so the
+second entry is there for the beat that arrives in the cycle in which ready is
+about to fall. The tag bit routes the head beat either to the tile buffers or
+to every lane's coefficient table. The port counts the job's sample beats
+against ``segment_beats``, which gives the row number of each beat and marks
+the segment's last one. It applies the coefficient beat rules of Interface,
+Tile port rules.
+
+Tile buffers
+~~~~~~~~~~~~
+
+Two ping-pong tiles of 4,096 samples are held in four macros, one for the even
+and one for the odd rows of each tile. Segment row ``k`` goes to tile
+``k[9]``, parity ``k[0]``, address ``k[8:1]``. The 512 rows ``512u`` to
+``512u + 511`` form use ``u`` of a tile, so use ``u`` lives in tile ``u mod 2``
+and follows use ``u - 2`` in the same macros.
+
+Each use is either being filled or being drained, never both:
+
+- The writer takes use ``u`` once every row of use ``u - 2`` has been read into
+  the queue or is not needed by the job. Rows after the job's last window are
+  still taken from the port (the job ends only when all its beats are in) but
+  are never read.
+- The reader enters use ``u`` only when it is full or holds the segment's last
+  beat.
+
+A write and a read therefore never meet on one macro, and the reader never
+sees a row that is still to come.
+
+Row prefetch
+~~~~~~~~~~~~
+
+The prefetcher reads rows ``2m`` and ``2m + 1`` together, one from each parity
+macro at the same address. Read data is always captured into the queue at the
+edge after the read. The capture is not held by ``out_ready``, so the tile
+macros never have to keep a read on their outputs across a stall.
+
+The queue is eight rows deep and shifts towards its head. A pair is read only
+when the queue will have room for it after the capture. The head row is shifted
+out as soon as the group in P1 no longer needs it, which is at most one row per
+edge (see Throughput). Where a window reaches below row 0 or past the
+segment's last row, the queue takes an edge row, eight copies of ``x[0]`` or of
+the last sample, in place of a read. That gives the clamping rule of
+Interface, Jobs without a compare per sample.
+
+Position
+~~~~~~~~
+
+``position`` holds the job control. It takes the job registers when a request
+arrives and no job is running, limits the step to 1/128 to 3, counts points,
+and ends the job (Interface, Job start). Lane ``i`` works at ``p + i * s``, and
+``p`` advances by ``LANES * s`` for each group of points. For each lane it
+forms ``n = floor(position)``, the phase (the top seven fraction bits), the
+window offset, and the envelope mask, which says how many of ``x[n - 2]`` to
+``x[n]`` lie after the previous point's position.
+
+A group enters P0 only when every queue row that its windows touch is present,
+the job is running, and the registered ``out_ready`` is high.
+
+Window extraction
+~~~~~~~~~~~~~~~~~
+
+In P1 each lane picks its eight samples ``x[n - 3]`` to ``x[n + 4]`` from the
+24 samples of the first three queue rows, one 24-to-1 multiplexer for each
+window sample. The result goes into the lane's P2 window register. While P1 is
+held, the queue keeps the rows of the held group, so the extraction gives the
+same window in every cycle of the stall.
+
+Lanes
+~~~~~
+
+Each lane has its own coefficient SRAM, written with every coefficient beat.
+The row address ``128 * kernel + phase`` is set up in P0, and the macro's clock
+comes through the lane's P1 clock gate, which is enabled when P1 advances or a
+coefficient row is written. The macro therefore reads exactly when its point
+enters P1, and its output holds that point's row for as long as P1 holds.
+
+.. note::
+
+   The coefficient macro must not see an edge while P1 is held. Take point
+   ``k`` in P1 with its row on the macro's output and point ``k + 1`` in P0
+   with its address on the macro's pins, and ``out_ready`` low, so the next
+   edge holds every gated stage. A macro on the free-running clock would read
+   at that edge and put point ``k + 1``'s row on its output, and P2 would later
+   capture that row for point ``k``. With a phase that changes from point to
+   point, every stall would corrupt one point in each lane. Holding chip
+   enable low instead is no cure, because the platform's model then drives X
+   on the read data.
+
+The rest of the lane is a fixed datapath:
+
+- Eight signed 12 x 14 products of window sample and coefficient are generated
+  in P2, compressed in P3 and P4, and added in P5. The sum needs 29 bits, since
+  each product has 26 bits and eight of them add three.
+- The linear path uses ``c[3] = 4096 - 32 * phase`` and ``c[4] = 32 * phase``,
+  which gives ``4096 * w[3] + 32 * phase * (w[4] - w[3])``. The delta times the
+  phase is formed in P2 and the linear sum in P4.
+- The slope test runs beside the multipliers and not ahead of the weight
+  select. The seven first differences are formed in P2, their absolute values
+  and maximum in P3, and the compare with the threshold in P4.
+- In P6 both sums are rounded half up at bit 12 and saturated to 12 bits, and
+  the slope flag selects one result and sets the mode code. This is exact,
+  because rounding and saturation are the same function of the full-precision
+  sum, and the flag only chooses which sum that function is applied to.
+  Selecting after rounding gives the value that selecting the weights would
+  have given. It takes the slope test off the path from the window to the
+  weights.
+- The envelope samples are the masked ones among ``w[1]`` to ``w[3]``. With a
+  step of at most 3 a point passes at most three new samples, and they always
+  lie in its own window. Their minimum and maximum are formed from P2 to P4,
+  and P7 combines them with the output value. The first point of a job has an
+  empty mask.
+
+While no job is running the lanes' stage gates stay closed, except that the
+P1 gate opens for a coefficient write.
+
+Output port
+~~~~~~~~~~~
+
+Each lane ends in its P8 register. At the next edge the lanes' points are
+packed into slots (valid bit set, unused slots all zeros) and written into a
+two-entry output queue, which drives ``out_valid`` and ``out_data`` from its
+registers.
+
+``out_ready`` is registered at the east edge in a bank of copies. Each copy
+drives the enables of a few clock gates, one gate for each stage group and
+lane, placed beside the registers it clocks. A one-cycle enable over several
+thousand registers thus becomes a net of a few dozen gate enables at most. The
+registered value enables every stage from P0 to P8 at the next edge
+(Interface, Output flow control).
+
+Two entries are enough. In steady flow the queue holds one beat, the one on
+``out_data``. When ``out_ready`` falls, the pipeline still advances once on
+the old registered value, and that beat takes the second entry.
+
+Ring and job_sync
+~~~~~~~~~~~~~~~~~
+
+``ring`` holds the 112-bit segment, the 104 bits of job registers, the pending
+request and the sticky flags, all on ``ring_clk`` (Interface, Register ring).
+An update never writes the job registers while a request is pending, so the
+core may read them at any time during the handshake. ``job_sync`` carries the
+request to the core and the acknowledge back, with a reject flag beside the
+acknowledge, and brings ``busy`` and ``coefficient_error`` into the ring
+domain. Its crossings are described under Clocks and resets.
+
+Pipeline
+--------
+
+A group of points is registered in P0 and moves one stage a cycle while the
+registered ``out_ready`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - P0
+     - Lane positions registered, phase, coefficient row address to the macro
+   * - P1
+     - Coefficient read, window offsets, window extraction into the P2 window
+       register, envelope masks
+   * - P2
+     - Partial products, first differences, linear delta times phase
+   * - P3
+     - Partial-product compression, absolute differences and their maximum
+   * - P4
+     - Sum compression across the eight products, threshold compare, linear
+       sum, raw envelope minimum and maximum
+   * - P5
+     - 29-bit carry-propagate add
+   * - P6
+     - Round and saturate both sums, select by the slope flag, mode code
+   * - P7
+     - Envelope of the output value and the raw samples
+   * - P8
+     - Output register of the lane, packed into the output queue at the next
+       edge
+
+The latency is 9 cycles from P0 to the output beat (Interface, Throughput and
+latency). The limit is 14 cycles, so five stages remain for timing fixes, each
+of which adds a cycle to the latency.
+
+Stage budget
+~~~~~~~~~~~~
+
+The cell figures are read from the ASAP7 LVT SS Liberty
+(``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib``) at a 40 ps slew on data and clock
+and a 5.76 fF load. The SRAM figures are from ``fakeram_256x128.lib``, which
+has one value for every slew and load and no corners, so every SRAM path below
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Clock period
+     - 941 ps
+   * - Setup uncertainty
+     - 28 ps
+   * - Derate
+     - 5% on the launch clock-to-Q and the logic
+   * - ``DFFHQNx1_ASAP7_75t_L`` clock to QN
+     - 93 ps rising, 90 ps falling
+   * - ``DFFHQNx1_ASAP7_75t_L`` setup
+     - 11 ps rising, 3 ps falling
+   * - ``SDFHx1_ASAP7_75t_L`` clock to QN, setup (after the scan swap)
+     - 94 ps, 25 ps
+   * - ``ICGx1_ASAP7_75t_L`` enable setup
+     - 52 ps
+   * - ``fakeram_256x128`` clock to output
+     - 218 ps
+   * - ``fakeram_256x128`` setup, hold
+     - 50 ps, 50 ps
+
+The logic allowed between two timing points is ``(941 - 28 - setup) / 1.05 -
+clock-to-Q``. Full scan replaces every flip-flop with an ``SDFH`` cell, so we
+plan with the scan figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Logic allowed
+   * - Register to register (DFFHQN)
+     - (913 - 11) / 1.05 - 93 = 766 ps
+   * - Register to register (SDFH)
+     - (913 - 25) / 1.05 - 94 = 752 ps
+   * - Register to SRAM input
+     - (913 - 50) / 1.05 - 94 = 728 ps
+   * - SRAM output to register
+     - (913 - 25) / 1.05 - 218 = 628 ps
+   * - Register to clock gate enable
+     - (913 - 52) / 1.05 - 94 = 726 ps, less the gate's early clock
+
+At 25 to 35 ps for an LVT gate at SS, 752 ps is about 25 levels of logic.
+
+Three stages are tight:
+
+- P1 extraction. The window offset is computed from the P0 position and the
+  queue head in the same cycle, and then drives a 24-to-1 multiplexer of
+  12-bit samples. Each queue sample is a candidate for up to eight window
+  places in each lane, so the queue registers carry sixteen multiplexer loads
+  and need buffering.
+- P2 partial products. The coefficient's recoding and the partial-product
+  selection share the stage. Every window bit drives one selector in each
+  partial-product row, the first differences, the linear term and the
+  envelope, about twenty loads.
+- The P0 decision. Whether a group may enter depends on the row numbers of its
+  positions against the rows present in the queue, and the answer is the
+  enable of the P0 clock gate. A gate's clock pin sits ahead of its registers
+  in the tree, so its 52 ps setup is taken against an earlier clock. The
+  decision also feeds itself, because it moves the positions that the next
+  decision looks at, so a spare stage cannot split it. If the first synthesis
+  shows this path short, the row numbers of the next group are formed a cycle
+  ahead so that the decision is a compare only.
+
+The coefficient read in P1 has 628 ps for a direct path into the P2 register,
+and the later lane stages are adder and compare logic well inside the budget.
+
+Throughput
+----------
+
+Each lane produces one point per cycle while ``LANES * step`` is at most 8,
+which holds for every step at ``LANES`` = 2. A group moves ``LANES * s`` samples
+per cycle, so the first row that the group in P1 needs advances by at most one
+row per cycle, and the queue sheds at most one row per edge. The prefetcher
+reads two rows per cycle. The rate then depends only on whether the queue
+holds the rows of each group in time, which is a question of depth.
+
+Queue depth
+~~~~~~~~~~~
+
+We count the rows from the first row of the group in P1 to the last row of the
+next group to enter P0, two groups later.
+
+- At step 3 and ``LANES`` = 2 a group's windows cover ``x[n - 3]`` to
+  ``x[n + 7]``, and the next group starts 12 samples later. That span is 23
+  samples, which touches four rows at worst.
+- At step 8/3 and ``LANES`` = 3 a group's windows cover ``x[n - 3]`` to
+  ``x[n + 10]``, and the next group starts 16 samples later. That span is 30
+  samples, which touches five rows at worst.
+
+Rows arrive in even and odd pairs, so the queue can hold one row past the last
+row needed, and the pair in flight needs two places. Five rows, one row ahead
+and a pair in flight make eight at ``LANES`` = 3. At ``LANES`` = 2 the same
+count is seven, one row less than the queue's depth.
+
+Trace at step 3
+~~~~~~~~~~~~~~~
+
+The plan's trace below was worked out by hand for step 3, ``LANES`` = 2 and
+start 3.0. Group ``g`` has lane 0 at ``n = 3 + 6g`` and lane 1 at ``n = 6 +
+6g``, so its windows cover ``x[6g]`` to ``x[6g + 10]``. Cycle 0 follows the
+edge that clocks the first pair read into the tile macros. The trace applies
+these rules:
+
+- A pair read clocked at an edge is captured into the queue at the next edge.
+- At an edge a new pair is read if the queue holds at most six rows after that
+  edge's shift and capture.
+- A group enters P0 at the edge after a cycle in which all its rows are in the
+  queue.
+- At each edge the queue sheds its head row if the group entering P1 does not
+  need it.
+
+.. list-table:: Plan trace, step 3, LANES = 2, start 3.0
+   :header-rows: 1
+
+   * - Cycle
+     - P1 (rows)
+     - P0 (rows)
+     - Next group (rows)
+     - Enters P0 at next edge
+     - Queue
+     - Pair in flight
+   * - 0
+     -
+     -
+     - g0 (0-1)
+     - no
+     - empty
+     - 0, 1
+   * - 1
+     -
+     -
+     - g0 (0-1)
+     - yes
+     - 0 to 1
+     - 2, 3
+   * - 2
+     -
+     - g0 (0-1)
+     - g1 (0-2)
+     - yes
+     - 0 to 3
+     - 4, 5
+   * - 3
+     - g0 (0-1)
+     - g1 (0-2)
+     - g2 (1-2)
+     - yes
+     - 0 to 5
+     - 6, 7
+   * - 4
+     - g1 (0-2)
+     - g2 (1-2)
+     - g3 (2-3)
+     - yes
+     - 0 to 7
+     -
+   * - 5
+     - g2 (1-2)
+     - g3 (2-3)
+     - g4 (3-4)
+     - yes
+     - 1 to 7
+     -
+   * - 6
+     - g3 (2-3)
+     - g4 (3-4)
+     - g5 (3-5)
+     - yes
+     - 2 to 7
+     - 8, 9
+   * - 7
+     - g4 (3-4)
+     - g5 (3-5)
+     - g6 (4-5)
+     - yes
+     - 3 to 9
+     -
+   * - 8
+     - g5 (3-5)
+     - g6 (4-5)
+     - g7 (5-6)
+     - yes
+     - 3 to 9
+     -
+   * - 9
+     - g6 (4-5)
+     - g7 (5-6)
+     - g8 (6-7)
+     - yes
+     - 4 to 9
+     - 10, 11
+   * - 10
+     - g7 (5-6)
+     - g8 (6-7)
+     - g9 (6-8)
+     - yes
+     - 5 to 11
+     -
+   * - 11
+     - g8 (6-7)
+     - g9 (6-8)
+     - g10 (7-8)
+     - yes
+     - 6 to 11
+     - 12, 13
+   * - 12
+     - g9 (6-8)
+     - g10 (7-8)
+     - g11 (8-9)
+     - yes
+     - 6 to 13
+     -
+   * - 13
+     - g10 (7-8)
+     - g11 (8-9)
+     - g12 (9-10)
+     - yes
+     - 7 to 13
+     -
+
+From cycle 1 on the decision is yes in every cycle, so a group enters P0 at
+every edge and both lanes run at the full rate. In the cycles shown the queue
+is full only in cycles 4 and 12, and from cycle 4 on each group's rows have
+been in the queue for at least two cycles when it enters. Four groups use three
+rows, which is 0.75 rows per cycle.
+
+Tile supply
+~~~~~~~~~~~
+
+The tile port takes at most one beat, one row, per cycle, and the lanes use
+``LANES * s / 8`` rows per cycle, 0.75 at step 3. After the first use the
+writer fills a use in 512 cycles while the reader spends about 683 cycles on
+the one before, so the next use is full before the reader needs it whenever
+the controller keeps up with the lanes. The first points of a job wait for the
+first tile, which is 512 beats, or all of a shorter segment, plus the fixed
+front delay of Interface, Throughput and latency.
+
+Clocks and resets
+-----------------
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the middle of the south edge and drives a single tree.
+The SRAM clock pins are balanced against the register sinks. A tile macro's
+clock pin is at the top of its pin edge, near the north core edge, so its
+branch runs up the channel. The coefficient macros are clocked from their
+lanes' P1 gates and are balanced as sinks below those gates.
+
+``ring_clk`` drives a small tree in the south-west, next to the ring pins. The
+two clocks are asynchronous.
+
+Crossings
+~~~~~~~~~
+
+Every signal between the domains passes through ``job_sync``:
+
+- The job request, from ring to core, is a four-phase request and acknowledge,
+  each through a two-flop synchronizer.
+- The 104 job-register bits cross as qualified data. The ring holds them from
+  the update until the handshake is idle again, and the core reads them only
+  after its synchronizer has seen the request.
+- A reject flag returns beside the acknowledge. A core reset sets it and the
+  taking of a job clears it. The ring samples it while it sees the acknowledge
+  and then sets ``go_lost``. A job taken just before a core reset, whose
+  acknowledge the ring had not yet seen, is therefore also reported lost.
+- The ring refuses a go until the handshake is idle, which includes two ring
+  cycles after the request falls. Without that hold a core reset could cut the
+  acknowledge short, and a new request would take the core's second answer as
+  its own.
+- ``busy`` and ``coefficient_error`` are levels and reach the ring through
+  two-flop synchronizers.
+
+Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+941 ps, with a false path for hold. The qualified data thus settles within one
+core period of the request, while the core reads it no earlier than two core
+edges after the request can first be sampled.
+
+Resets
+~~~~~~
+
+Each reset is sampled by an entry register and passed through a second stage
+of replicated registers, each copy placed near the control state it clears.
+The resets reach only control state (valid bits, counters, state machines and
+handshakes). Data registers, the tile buffers and the coefficient tables keep
+their contents.
+
+While the core is in reset, the registered reset is ORed into the enable of
+every clock gate. Without it a core reset could not clear the valid bits of
+stages held by a low ``out_ready`` or an idle job, since those stages get no
+edge, and up to nine old beats would leave after the reset. The same holds at
+power-up, when the valid bits start at random values.
+
+The minimum lengths are in Interface, Resets. At the core's minimum length the
+replicated stage is asserted for four cycles, so every control register sees
+four clearing edges with its gate open. One edge clears a register that is
+reset directly, and the others cover control state that loads from other
+control state, such as the second register of a two-stage chain.
+
+A reset of one domain leaves the other domain's registers alone. After its
+reset the core takes a request only once it has seen it low, and a request
+still high after a core reset is answered with the reject flag and dropped
+(Interface, Resets).
+
+Scan
+~~~~
+
+Full scan uses ``SDFHx*`` cells, which have only a QN output, so each chain
+inverts its data. There are nine chains, eight on ``core_clk`` and one on
+``ring_clk``. They are balanced, stitched in placement order, never mix clocks,
+and never end on a synchronizer's first stage, so that flop keeps a single
+short load. The clock gates take ``scan_en`` on their test enable and are open
+in shift.
+
+The constraints have two modes. In ``func`` ``scan_en`` is 0 by case analysis,
+and in ``shift`` it is 1 and both clocks run at 100 MHz.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers, with a
+minimum delay of 0. Each port is driven by ``BUFx4_ASAP7_75t_L`` and loaded
+with 10 fF. The logic left inside the block is ``(period - uncertainty -
+budget - setup) / 1.05`` for an input and ``(period - uncertainty - budget) /
+1.05 - clock-to-Q`` for an output, with the scan flop's figures from the stage
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget
+     - Left inside the block
+   * - ``tile_valid``, ``tile_tag``, ``tile_data`` (in)
+     - func
+     - 423 ps
+     - (913 - 423 - 25) / 1.05 = 443 ps
+   * - ``tile_ready`` (out)
+     - func
+     - 423 ps
+     - (913 - 423) / 1.05 - 94 = 373 ps
+   * - ``out_ready`` (in)
+     - func
+     - 376 ps
+     - (913 - 376 - 25) / 1.05 = 488 ps
+   * - ``out_valid``, ``out_data`` (out)
+     - func
+     - 376 ps
+     - (913 - 376) / 1.05 - 94 = 417 ps
+   * - ``core_rst_n`` (in)
+     - func
+     - 470 ps, half a period
+     - (913 - 470 - 25) / 1.05 = 398 ps
+   * - ``ring_*`` (in, out)
+     - func, shift
+     - 5 ns of 10 ns, 200 ps uncertainty
+     - 4,548 ps in, 4,477 ps out
+   * - ``scan_in``, ``scan_out``, core chains
+     - shift
+     - 5 ns of 10 ns, 28 ps uncertainty
+     - 4,711 ps in, 4,641 ps out
+   * - ``scan_in[8]``, ``scan_out[8]``, ring chain
+     - shift
+     - 5 ns of 10 ns, 200 ps uncertainty
+     - 4,548 ps in, 4,477 ps out
+
+The skew among the port registers comes out of these figures. With a minimum
+delay of 0 an input reaches its register when the clock does, so each input
+path needs the register's hold time plus 8 ps of its own delay at FF, which
+hold repair adds where the wire does not.
+
+The budgets rule out any path from one port to another. A pin-to-port-register
+path from ``core_rst_n`` to ``tile_ready`` would leave 941 - 28 - 470 - 423 =
+20 ps for the whole path inside the block, and a ``tile_ready`` that followed
+``tile_valid`` would leave 913 - 846 = 67 ps. ``tile_ready``, ``out_valid`` and
+``out_data`` therefore come straight from registers, the two-entry buffers on
+both ports absorb the cycle that this costs, and the reset is registered before
+it reaches either port.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from the cell area, the macros, the starting utilization
+and the shape of the keep-out. The cell area is the plan figure of about
+46,000 cells and 5,500 um2 before scan, clock tree and repair. The first
+synthesis will replace it, and the outline is fixed from that synthesis at RTL
+freeze.
+
+- Macros, ``M = 6 x 16.72 x 84 = 8,427 um2``.
+- Cells, ``C = 5,500 um2``.
+- Core ``W x H`` with ``W = 1.6 H``.
+- Keep-out ``W/4 x H/3`` at the north-east corner, so the placeable core is
+  ``11/12`` of the core.
+
+At 54% over the placeable core::
+
+   (11/12) W H = (C + M) / 0.54 = 13,927 / 0.54 = 25,791 um2
+   W H = 28,135 um2
+   1.6 H^2 = 28,135, so H = 132.6 um and W = 212.2 um
+   keep-out = 53.0 um x 44.2 um
+
+We take 212 x 133 um, with a keep-out of 53 x 44.3 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Utilization of 13,927 um2
+     - Base
+     - Value
+   * - Over the core less the keep-out
+     - 25,846 um2
+     - 53.9%
+   * - Over the whole core (the sign-off figure)
+     - 28,196 um2
+     - 49.4%
+
+We use the core less the keep-out as the base, because no cell can be placed
+in the keep-out (Design review, finding 7). Read as the whole-core figure, 54%
+would shrink the core to about 203 x 127 um, and the macro row would no longer
+fit. The floorplan check reports both figures.
+
+Macro row
+~~~~~~~~~
+
+The six SRAMs stand flush with the north core edge in three pairs. The pin
+edges of each pair face a channel of about 16 um between the two macros, and
+the backs of neighbouring pairs touch. Tile 0 is the west pair, tile 1 the
+middle pair, and the coefficient tables of lanes 0 and 1 the east pair,
+nearest the lanes.
+
+Each macro's 267 signal pins lie on its 84 um west edge in ``R0``, read data at
+the bottom and clock and controls at the top. The west macro of each pair is
+therefore mirrored (``MY``) so that its pins face east into the channel, and
+the east macro is left in ``R0`` with its pins facing west into the same
+channel (Design review, finding 5). Read data comes out at the bottom of each
+channel, next to the logic band.
+
+The row is ``3 x (2 x 16.72 + 16) = 148.3 um`` long. The room west of the
+keep-out is ``0.75 x 212 = 159.0 um``, which leaves 10.7 um, more than the
+5 um that we keep to the keep-out. If a smaller outline is chosen the channels
+go down to 15 um first (145.3 um of row), and the utilization figure is
+revisited after that.
+
+Below the row a band of ``133 - 84 = 49 um`` runs along the south edge, and the
+region below the keep-out is 53 um wide and 88.7 um tall. The logic fills both
+and follows the data from west to east. ``LANES`` = 3 would need a seventh SRAM
+and a new floorplan, and is not planned.
+
+The macros have 828 inputs in all (eight address bits, 128 write-data bits,
+write enable and chip enable on each). Hold at FF is expected to need about
+five buffers on each of them, about 4,100 buffers and 300 um2 of
+``BUFx2``-sized cells. These sit in the channels, whose area is 4,032 um2.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span
+   * - West
+     - ``tile_valid``, ``tile_tag``, ``tile_data``, ``tile_ready``
+     - 131
+     - M4
+     - 0 to 49 um, below the macro row
+   * - East
+     - ``out_valid``, ``out_data``, ``out_ready``
+     - 194
+     - M4
+     - 0 to 88 um, below the keep-out
+   * - South
+     - clocks, resets, ring, ``scan_en``, ``scan_in``, ``scan_out``
+     - 27
+     - M5
+     - ``core_clk`` at the middle, ``ring_clk`` and the ring pins at the west
+   * - North
+     - none
+     - 0
+     -
+     -
+
+The west pins stay below the row because the west macro's obstruction covers
+M1 to M4 up to the core edge.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is reserved for the sample-clock PLL. It is a hard placement
+blockage with routing blockages on M1 to M7, and the power straps stop at its
+edges.
+
+Sketch
+~~~~~~
+
+::
+
+   y=133    +------+------+------+------+------+------+------+------+------+---+---------------+
+            | T0e  |      | T0o  | T1e  |      | T1o  |  C0  |      |  C1  |   |               |
+            |  MY >|  ch  |< R0  |  MY >|  ch  |< R0  |  MY >|  ch  |< R0  |   |    keep-out   |
+            |      |      |      |      |      |      |      |      |      |   |   53 x 44 um  |
+            |      |      |      |      |      |      |      |      |      |   +---------------+ y=89
+            |      |      |      |      |      |      |      |      |      |                   |
+            |      |      |      |      |      |      |      |      |      |  output_port      |
+   y=49     +------+------+------+------+------+------+------+------+------+  out_ready bank   |
+   west     |  tile_port    tile_buffer control    window_extract    lanes 0 and 1             | east
+   tile     |  row_prefetch    position                            (MAC, slope, envelope)      | out
+   pins     |                                                                                  | pins
+   y=0      +----------------------------------------------------------------------------------+
+            x=0   ring, job_sync, ring_clk     core_clk      scan pins                        x=212
+
+``>`` and ``<`` mark the pin edge of each macro, facing the channel ``ch``.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps as on the
+platform, and M7 straps. M8 and M9 belong to the chip's grid, and we draw its
+straps over the block as the block's supply pins, which is where the static
+drop is fed from. Each SRAM's M4 supply stripes are joined by M5 straps over
+the macro. No strap enters the keep-out, and the M8 and M9 straps have no
+vias down inside it.
+
+The static drop is held to 3% of the supply on each rail, 19 mV at 0.63 V,
+with 4 mW for each active SRAM. We count all six SRAMs as active, which covers
+the five that can be busy in one cycle (two tile macros reading, one writing,
+and two coefficient tables). The cells' power comes from the activity of the
+workload run.
+
+The 3% is measured from the block's M8 and M9 pins. The chip's grid above those
+pins adds its own drop, so the limit is split between the block and the chip
+level, and the top-level owner adds our figure to the chip's own.
+
+Verification plan
+-----------------
+
+The reference model (``model/maggiore_model.py``) is the golden reference. It
+computes the points of Interface, Jobs exactly, and the testbench compares
+every output beat with it. The testbench is written from Interface by an
+engineer other than the RTL's author. This section states what is planned, and
+the results are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - Checks
+     - Pass
+   * - ``workload``
+     - Long jobs at full rate, counted from the first output beat to the last,
+       and the activity for power
+     - ``FIGURE sustained_rate_pct`` (points per cycle as a percentage of
+       ``LANES``) at least 99
+   * - ``stalls``
+     - ``out_ready`` low on a random 25% of cycles at a step whose phase
+       changes every point, with a drop directed at the cycle after a
+       coefficient read
+     - Bit-exact, ``FIGURE stalled_rate_pct`` (a percentage of 0.75 ``LANES``)
+       from 99 to 101
+   * - ``latency``
+     - The count of Interface, Throughput and latency
+     - ``FIGURE latency_cycles`` at most 14
+   * - ``kernels``
+     - Sinc, cubic and the linear fallback at the threshold's edges
+     - Bit-exact
+   * - ``edges``
+     - Segment edges, step limits, empty jobs
+     - Bit-exact
+   * - ``coefficients``
+     - Coefficient beats before and after the go of a waiting job, and a
+       mid-job beat that must be dropped and flagged
+     - Bit-exact, flags as in Interface
+   * - ``ring``
+     - Shift and update, read-back, status polls while a job is pending,
+       refused and cleared flags
+     - As in Interface, Register ring
+   * - ``core_reset``
+     - Core reset alone in mid-traffic, with ``out_ready`` low, with the job
+       idle, in each phase of the handshake, at the minimum length, with beats
+       offered on both ports around each reset edge, and a controller model
+       that is not reset
+     - As in Interface, Resets, and the next job completes
+   * - ``ring_reset``
+     - Ring reset alone in mid-traffic and in each handshake phase
+     - As in Interface, Resets
+   * - ``both_resets``
+     - Both resets together at their minimum lengths, from a random state
+     - As in Interface, Resets
+   * - ``random``
+     - Random jobs, traffic and stalls
+     - Bit-exact
+
+A directed section also holds ``out_ready`` low after a go and then raises it,
+to show that no beat is offered while it is low and that the job completes.
+
+Besides the bench runs, our own scripts shift a pattern through each of the
+nine chains of the stitched netlist and check the inverted data at its
+``scan_out``, and run a short four-state simulation in Icarus in which no
+control output may be unknown after reset. The sign-off command runs the bench
+on the RTL and on the netlists, draws mutants from the first version whose
+bench passes, and measures coverage from RTL freeze on.
