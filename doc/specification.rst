@@ -817,9 +817,11 @@ the results are recorded in ``runs/``.
    * - ``stalls``
      - ``out_ready`` low on a random 25% of cycles at a step whose phase
        changes every point, with a drop directed at the cycle after a
-       coefficient read
-     - Bit-exact, ``FIGURE stalled_rate_pct`` (a percentage of 0.75 ``LANES``)
-       from 99 to 101
+       coefficient read; ``out_ready`` held low across a status poll from
+       one of four cycles around the entry of a job's only group into P0,
+       with a coefficient row waiting behind the last sample beat
+     - Bit-exact, ``busy`` high during the hold, ``FIGURE stalled_rate_pct``
+       (a percentage of 0.75 ``LANES``) from 99 to 101
    * - ``latency``
      - The count of Interface, Throughput and latency
      - ``FIGURE latency_cycles`` at most 14
@@ -827,7 +829,9 @@ the results are recorded in ``runs/``.
      - Sinc, cubic and the linear fallback at the threshold's edges
      - Bit-exact
    * - ``edges``
-     - Segment edges, step limits, empty jobs
+     - Segment edges, step limits, empty jobs, and the rows across row 65,536
+       and at the end of a segment of 65,540 beats, whose samples the bench
+       computes from a formula instead of reading them
      - Bit-exact
    * - ``coefficients``
      - Coefficient beats before and after the go of a waiting job, and a

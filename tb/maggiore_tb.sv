@@ -88,6 +88,10 @@ module maggiore_tb;
     return job_table[job][112];
   endfunction
 
+  function automatic bit sawtooth_job(int job);
+    return job_table[job][113];
+  endfunction
+
   function automatic int field(int job, int index);
     return int'(job_table[job][128 + 32 * index +: 32]);
   endfunction
@@ -166,6 +170,23 @@ module maggiore_tb;
   int tile_gap_percent;
   int last_sample_edge;
 
+  // A segment too long for the case files carries the generator's sawtooth, x[i] = (37 i) xor (i >> 9) in 12 bits.
+  function automatic logic [127:0] sawtooth_beat(int row);
+    logic [127:0] beat;
+    logic [11:0] sample;
+    for (int j = 0; j < 8; j++) begin
+      sample = 12'(((8 * row + j) * 37) ^ ((8 * row + j) >> 9));
+      beat[16 * j +: 16] = {{4{sample[11]}}, sample};
+    end
+    return beat;
+  endfunction
+
+  function automatic logic [127:0] sample_beat(int job, int row);
+    if (sawtooth_job(job))
+      return sawtooth_beat(row);
+    return sample_store[sample_first(job) + row];
+  endfunction
+
   function automatic void push_coefficients(int first, int count);
     for (int i = 0; i < count; i++)
       tile_queue.push_back('{tag: 1'b1, data: coefficient_store[first + i], last: 1'b0});
@@ -176,7 +197,7 @@ module maggiore_tb;
     for (int i = 0; i < count; i++) begin
       if (late_count(job) > 0 && late_after(job) == i && i > 0)
         push_coefficients(late_first(job), late_count(job));
-      tile_queue.push_back('{tag: 1'b0, data: sample_store[sample_first(job) + i], last: i == count - 1});
+      tile_queue.push_back('{tag: 1'b0, data: sample_beat(job, i), last: i == count - 1});
     end
     if (late_count(job) > 0 && late_after(job) == count && count > 0)
       push_coefficients(late_first(job), late_count(job));
@@ -198,7 +219,7 @@ module maggiore_tb;
   function automatic void set_restart_samples(int job);
     restart_beats.delete();
     for (int i = 0; i < sample_count(job); i++)
-      restart_beats.push_back('{tag: 1'b0, data: sample_store[sample_first(job) + i], last: i == sample_count(job) - 1});
+      restart_beats.push_back('{tag: 1'b0, data: sample_beat(job, i), last: i == sample_count(job) - 1});
   endfunction
 
   function automatic bit tile_idle();
@@ -682,6 +703,8 @@ module maggiore_tb;
   // TEST: STALLS
   task automatic test_stalls();
     real rate;
+    int job;
+    int offset;
     send_job_beats(0);
     expect_job(0);
     ready_mode = READY_LOW;
@@ -721,7 +744,30 @@ module maggiore_tb;
     ready_percent = 50;
     run_job(3);
     ready_mode = READY_HIGH;
-    final_poll(3);
+
+    // last group held in the lanes
+    // Each job has one group. Its samples are sent once the job has started, so the group enters P0 at edge a + 5
+    // when the last sample beat is taken at edge a. out_ready falls in cycle a + offset and stays low across a poll:
+    // the group cannot leave the lanes, so the job must still be running, and the row sent after the last sample
+    // beat must wait for the job's end.
+    for (int i = 0; i < 4; i++) begin
+      job = 4 + i;
+      offset = 4 + i;
+      expect_job(job);
+      ring_write(segment(job), status(job, 1, 1, 0, 0, last_error), FULL, $sformatf("the go of job %0d", job));
+      ring_idle(6);
+      last_sample_edge = -1;
+      push_samples(job);
+      while (last_sample_edge < 0 || core_cycle < last_sample_edge + offset - 1)
+        @(core_tick);
+      ready_mode = READY_LOW;
+      ring_write(poll_word(job), status(job, 1, 0, 0, 0, 0), FULL,
+                 $sformatf("a poll with out_ready low from cycle a + %0d", offset));
+      ready_mode = READY_HIGH;
+      wait_done($sformatf("the job held from cycle a + %0d", offset), 4000);
+      last_error = job_error(job);
+    end
+    final_poll(7);
   endtask
 
   // TEST: LATENCY

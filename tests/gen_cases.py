@@ -85,6 +85,11 @@ def square_trace(count, half_period=12, high=2047, low=-2048):
     return [high if (i // half_period) % 2 == 0 else low for i in range(count)]
 
 
+# Segments too long for the case files use this formula, which the bench repeats.
+def sawtooth_trace(count):
+    return [model.signed((i * 37) ^ (i >> 9), 12) for i in range(count)]
+
+
 def beats_from_samples(samples, rng=None):
     beats = []
     for first in range(0, len(samples), 8):
@@ -111,7 +116,9 @@ class Run:
         job.set_step(step)
         return job
 
-    def add(self, job, samples=None, coefficients=(), late=(), late_after=0, upper_bits=False):
+    def add(self, job, samples=None, coefficients=(), late=(), late_after=0, upper_bits=False, sawtooth=False):
+        if sawtooth:
+            samples = sawtooth_trace(8 * job.segment_beats)
         if samples is None:
             samples = scope_trace(self.rng, 8 * job.segment_beats)
         if len(samples) != 8 * job.segment_beats:
@@ -139,7 +146,8 @@ class Run:
             "word": model.segment_word(job, go=1),
             "coefficient_error": coefficient_error,
             "coefficients": self.extend(self.coefficients, coefficients),
-            "samples": self.extend(self.samples, sample_beats),
+            "samples": (0, job.segment_beats) if sawtooth else self.extend(self.samples, sample_beats),
+            "sawtooth": int(sawtooth),
             "expected": self.extend(self.expected, expected),
             "late": self.extend(self.coefficients, late),
             "late_after": late_after,
@@ -153,6 +161,7 @@ class Run:
             "coefficient_error": 0,
             "coefficients": (0, 0),
             "samples": (0, 0),
+            "sawtooth": 0,
             "expected": (0, 0),
             "late": (0, 0),
             "late_after": 0,
@@ -184,7 +193,7 @@ class Run:
                 entry["late"][0], entry["late"][1],
                 entry["late_after"],
             ]
-            value = entry["word"] | (entry["coefficient_error"] << 112)
+            value = entry["word"] | (entry["coefficient_error"] << 112) | (entry["sawtooth"] << 113)
             for i, field in enumerate(fields):
                 value |= field << (128 + 32 * i)
             lines.append(f"{value:0104x}")
@@ -219,6 +228,13 @@ def stalls():
     cubic = coefficient_beats(rng, random_cubic_rows(rng, range(128), limit=4000))
     run.add(run.job(3 * ONE + 45875, 5 * 512 + 1, 800, 8, kernel=1, threshold=2500), coefficients=cubic)
     run.add(run.job(12 * ONE, 512, 600, 4, threshold=1200))
+
+    # One group each, and a late row that the group does not read
+    for i in range(4):
+        start = (20 + 3 * i) * ONE + rng.randrange(ONE)
+        phase = (start % ONE) >> 9
+        waiting = coefficient_beats(rng, random_sinc_rows(rng, [(phase + 64) % 128], limit=5000))
+        run.add(run.job(start, ONE // 3, 2, 4), late=waiting, late_after=4)
     return run
 
 
@@ -285,6 +301,9 @@ def edges():
     run.add(run.job(3990 * ONE + 11111, 3 * ONE, 44, 513))
     run.add(run.job(8180 * ONE, ONE, 100, 1100, kernel=1))
     run.add(run.job(0, 512, 100, 513))
+
+    # Long segment, points across row 65536 and past the last sample
+    run.add(run.job(524000 * ONE + 12345, 2 * ONE + 3 * ONE // 4, 120, 65540, threshold=1000), sawtooth=True)
     return run
 
 
