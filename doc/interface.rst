@@ -111,7 +111,7 @@ Ports
      - out
      - 9
      -
-     - Scan chain outputs; inverted data, since the scan flip-flops have only QN
+     - Scan chain outputs
 
 All outputs are driven by registers. ``scan_out`` is tied low in the RTL and
 connected when the chains are stitched.
@@ -439,6 +439,12 @@ Ring reset
 A reset of one domain leaves the other domain's registers alone, and leaves
 the crossing idle without a spurious request.
 
+At power-up the ring's request register holds an arbitrary value until the
+ring reset has acted, and the core reads that register through its
+synchronizer. ``core_rst_n`` must therefore be released only after
+``ring_rst_n`` has been low for its minimum length. Later resets of either
+domain have no such order.
+
 .. list-table:: Resets against the job-start handshake
    :header-rows: 1
 
@@ -484,5 +490,8 @@ Scan
 
 In scan shift (``scan_en`` = 1, both clocks at 100 MHz) every flip-flop is on
 one of nine chains: chains 0 to 7 on ``core_clk`` and chain 8 on ``ring_clk``.
-A chain inverts its data from ``scan_in`` to ``scan_out``. With ``scan_en`` at
+The scan flip-flops have only a QN output, so each flip-flop of a chain
+inverts the bit that it passes on. A chain of odd length therefore inverts its
+data from ``scan_in`` to ``scan_out``, and one of even length does not. The
+chain lengths are those of the stitched netlist. With ``scan_en`` at
 0 the scan inputs have no effect.

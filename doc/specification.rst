@@ -561,8 +561,8 @@ still high after a core reset is answered with the reject flag and dropped
 Scan
 ~~~~
 
-Full scan uses ``SDFHx*`` cells, which have only a QN output, so each chain
-inverts its data. There are nine chains, eight on ``core_clk`` and one on
+Full scan uses ``SDFHx*`` cells, which have only a QN output, so each
+flip-flop of a chain inverts the bit it passes on. There are nine chains, eight on ``core_clk`` and one on
 ``ring_clk``. They are balanced, stitched in placement order, never mix clocks,
 and never end on a synchronizer's first stage, so that flop keeps a single
 short load. The clock gates take ``scan_en`` on their test enable and are open
@@ -861,8 +861,8 @@ A directed section also holds ``out_ready`` low after a go and then raises it,
 to show that no beat is offered while it is low and that the job completes.
 
 Besides the bench runs, our own scripts shift a pattern through each of the
-nine chains of the stitched netlist and check the inverted data at its
-``scan_out``, and run a short four-state simulation in Icarus in which no
+nine chains of the stitched netlist and check the data at each ``scan_out``
+with the polarity that the chain's length gives, and run a short four-state simulation in Icarus in which no
 control output may be unknown after reset. The sign-off command runs the bench
 on the RTL and on the netlists, draws mutants from the first version whose
 bench passes, and measures coverage from RTL freeze on.
