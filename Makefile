@@ -1,0 +1,95 @@
+.DELETE_ON_ERROR:
+
+# IMPLEMENTATION FLOW
+# Each stage reruns when the content of its inputs changes: a stage's .inputs file holds a hash of its
+# scripts, constraints, sources and the previous stage's .inputs, and is rewritten only when that hash moves.
+THREADS ?= 4
+FLOW := build/flow
+RTL := $(sort $(wildcard rtl/*.sv))
+SETTINGS := flow/scripts/settings.tcl
+CONSTRAINTS := flow/constraints/func.sdc flow/constraints/shift.sdc
+OPENROAD := THREADS=$(THREADS) openroad -no_init -exit
+
+# Runs a tool with its log under $(FLOW)/logs and shows the log's end when it fails.
+logged = mkdir -p $(FLOW)/logs && $(1) > $(FLOW)/logs/$(2).log 2>&1 || { tail -n 40 $(FLOW)/logs/$(2).log; exit 1; }
+
+.PHONY: synth floorplan pdn scan_swap place report check_floorplan check_floorplan_fails early FORCE
+
+synth: $(FLOW)/synth.v
+floorplan: $(FLOW)/floorplan.odb
+pdn: $(FLOW)/pdn.odb
+scan_swap: $(FLOW)/scan_swap.odb
+place: $(FLOW)/place.odb
+report: $(FLOW)/reports/report_func/summary.txt $(FLOW)/reports/report_shift/summary.txt
+
+$(FLOW)/synth.inputs: $(RTL) flow/scripts/synth.tcl $(SETTINGS) FORCE
+$(FLOW)/floorplan.inputs: $(FLOW)/synth.inputs flow/scripts/floorplan.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+$(FLOW)/pdn.inputs: $(FLOW)/floorplan.inputs flow/scripts/pdn.tcl FORCE
+$(FLOW)/scan_swap.inputs: $(FLOW)/pdn.inputs flow/scripts/scan_swap.tcl FORCE
+$(FLOW)/place.inputs: $(FLOW)/scan_swap.inputs flow/scripts/place.tcl FORCE
+$(FLOW)/report.inputs: $(FLOW)/place.inputs flow/scripts/report.tcl $(CONSTRAINTS) FORCE
+
+$(FLOW)/%.inputs:
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/synth.v: $(FLOW)/synth.inputs
+	$(call logged,RTL_FILES="$(RTL)" yosys -c flow/scripts/synth.tcl,synth)
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs | $(FLOW)/synth.v
+	$(call logged,$(OPENROAD) flow/scripts/floorplan.tcl,floorplan)
+
+$(FLOW)/pdn.odb: $(FLOW)/pdn.inputs | $(FLOW)/floorplan.odb
+	$(call logged,$(OPENROAD) flow/scripts/pdn.tcl,pdn)
+
+$(FLOW)/scan_swap.odb: $(FLOW)/scan_swap.inputs | $(FLOW)/pdn.odb
+	$(call logged,$(OPENROAD) flow/scripts/scan_swap.tcl,scan_swap)
+
+$(FLOW)/place.odb: $(FLOW)/place.inputs | $(FLOW)/scan_swap.odb
+	$(call logged,$(OPENROAD) flow/scripts/place.tcl,place)
+
+$(FLOW)/reports/report_%/summary.txt: $(FLOW)/report.inputs | $(FLOW)/place.odb
+	$(call logged,MODE=$* $(OPENROAD) flow/scripts/report.tcl,report_$*)
+
+# FLOORPLAN AND SCAN CHECK
+check_floorplan: $(FLOW)/place.odb
+	$(call logged,$(OPENROAD) flow/scripts/check_floorplan.tcl,check_floorplan)
+	@grep -h "^utilization\|^chain\|passed" $(FLOW)/logs/check_floorplan.log
+
+# The check must reject a copy of the placed database in which one SRAM is turned.
+check_floorplan_fails: $(FLOW)/place.odb
+	$(call logged,$(OPENROAD) flow/scripts/turn_macro.tcl,turn_macro)
+	! PLACED_DB=$(FLOW)/turned.odb $(OPENROAD) flow/scripts/check_floorplan.tcl > $(FLOW)/logs/check_turned.log 2>&1
+	grep "^FAIL .* not MY facing east" $(FLOW)/logs/check_turned.log
+
+# EARLY SIGN-OFF
+early: $(FLOW)/place.odb
+	signoff run signoff/maggiore.toml --out build/signoff/early --early $(FLOW)/place.odb
+
+# FUNCTION
+# The bench, coverage and mutants are run by the sign-off command on the RTL alone.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: model-test function ci
+
+model-test:
+	python3 tests/test_model.py
+
+function:
+	signoff run signoff/maggiore.toml -j $(THREADS) --out build/signoff/function --only $(FUNCTION_CHECKS)
+
+# CONTINUOUS INTEGRATION
+# The flow runs through placement only; routing and the whole sign-off take hours and run under make signoff.
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in model-test function place check_floorplan check_floorplan_fails early; do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "ci:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+include signoff/checks.mk
