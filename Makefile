@@ -93,3 +93,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 include signoff/checks.mk
+
+# PICTURES
+# The placed layout picture of the README; a committed file, rebuilt by this rule.
+doc/images/placed.png: $(FLOW)/place.odb flow/scripts/place_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DB=$(FLOW)/place.odb PICTURE=$@ openroad -no_init -exit flow/scripts/place_picture.tcl

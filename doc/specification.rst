@@ -37,7 +37,7 @@ on their own clock.
    * - ``tile_buffer``
      - Four tile SRAMs, write addressing, fill and drain ownership of each tile
    * - ``row_prefetch``
-     - Pair reads into the eight-row queue, edge rows
+     - Pair reads into the eight-row queue
    * - ``position``
      - Job control, lane positions and phases, the decision to let a group in
    * - ``window_extract``
@@ -96,13 +96,42 @@ macro at the same address. Read data is always captured into the queue at the
 edge after the read. The capture is not held by ``out_ready``, so the tile
 macros never have to keep a read on their outputs across a stall.
 
-The queue is eight rows deep and shifts towards its head. A pair is read only
-when the queue will have room for it after the capture. The head row is shifted
-out as soon as the group in P1 no longer needs it, which is at most one row per
-edge (see Throughput). Where a window reaches below row 0 or past the
-segment's last row, the queue takes an edge row, eight copies of ``x[0]`` or of
-the last sample, in place of a read. That gives the clamping rule of
-Interface, Jobs without a compare per sample.
+The queue is eight rows deep, holds consecutive rows with row ``H`` at its
+head, and shifts towards the head. A pair is read when the queue will have
+room for it after the capture, the pair's tile use is full or holds the
+segment's last beat, and the pair lies below ``segment_beats + 2``. Rows past
+the segment's end are never read from a macro. Their queue slots are
+placeholders, whose content no window uses, and at most one such pair enters
+the queue.
+
+The queue shifts only at the edge where a group enters P1, and then by that
+group's advance bit (0 or 1). Thus ``H`` always equals the base row of lane
+0's group in P1, and the extraction reads rows ``H`` to ``H + 2``. A group
+advances its base row by at most one row, because ``LANES * step`` is at most
+six samples.
+
+Position
+~~~~~~~~
+
+``position`` keeps each lane's position as ``P(k) - 3``, so that the integer
+part is the index of the window's first sample. A precompute chain runs two
+groups ahead of the group about to be issued, one group per stage:
+
+- Stage A adds the lane positions, in two 20-bit halves with the carry held
+  between them, so that no 40-bit add sits in one cycle.
+- Stage B clamps the window start to ``8L - 1`` (``L`` = ``segment_beats``),
+  and forms the phase and the raw count for the envelope.
+- Stage C forms the base row ``b = max(floor(start / 8), 0)``, the row advance
+  from the previous group, the lane offsets, the upper clamp and the row
+  needed, ``b + 3``.
+
+The chain moves one group at each issue. The eight clamped 5-bit selects of
+each lane are formed from stage C and loaded into P0 with the coefficient
+address ``{kernel, phase}`` and the raw count. A window sample whose index
+lies below 0 or above ``8L - 1`` therefore selects ``x[0]`` or ``x[8L - 1]``
+in the queue, which gives the edge rule of Interface, Jobs. Clamping the
+window start to ``8L - 1`` changes nothing at the ports, because a window
+that starts there or later reads only the last sample.
 
 Position
 ~~~~~~~~
@@ -115,8 +144,20 @@ forms ``n = floor(position)``, the phase (the top seven fraction bits), the
 window offset, and the envelope mask, which says how many of ``x[n - 2]`` to
 ``x[n]`` lie after the previous point's position.
 
-A group enters P0 only when every queue row that its windows touch is present,
-the job is running, and the registered ``out_ready`` is high.
+A group enters P0 at an enabled edge when the chain holds it, points are still
+due, and ``b + 3`` is at most the number of rows captured so far, a compare of
+two registers. The writer may write tile use ``u`` once the next row to read
+``R`` satisfies ``R >> 9 >= u - 1``. ``R`` starts at the first needed row, so
+rows before the first window count as read, and once the last group is issued
+the remaining beats are taken without being written.
+
+The front delay of Interface, Throughput and latency comes from this path. A
+beat taken at edge ``a`` is written at ``a + 1``, and the first group waits
+for two pair reads, each captured the edge after it is made, before its
+``b + 3`` rows count as captured. It enters P0 at ``a + 5``. The front-end
+unit bench measured 5 for every start and segment length that it ran (start 0,
+an odd base row, a start past the segment's end, one and two beats, the step
+limits), at ``LANES`` = 1, 2 and 3.
 
 Window extraction
 ~~~~~~~~~~~~~~~~~
@@ -299,23 +340,18 @@ At 25 to 35 ps for an LVT gate at SS, 752 ps is about 25 levels of logic.
 
 Three stages are tight:
 
-- P1 extraction. The window offset is computed from the P0 position and the
-  queue head in the same cycle, and then drives a 24-to-1 multiplexer of
-  12-bit samples. Each queue sample is a candidate for up to eight window
+- P1 extraction. The eight 5-bit selects of each lane are registered in P0,
+  so P1 holds only the 24-to-1 multiplexer of 12-bit samples. Each queue sample is a candidate for up to eight window
   places in each lane, so the queue registers carry sixteen multiplexer loads
   and need buffering.
 - P2 partial products. The coefficient's recoding and the partial-product
   selection share the stage. Every window bit drives one selector in each
   partial-product row, the first differences, the linear term and the
   envelope, about twenty loads.
-- The P0 decision. Whether a group may enter depends on the row numbers of its
-  positions against the rows present in the queue, and the answer is the
-  enable of the P0 clock gate. A gate's clock pin sits ahead of its registers
-  in the tree, so its 52 ps setup is taken against an earlier clock. The
-  decision also feeds itself, because it moves the positions that the next
-  decision looks at, so a spare stage cannot split it. If the first synthesis
-  shows this path short, the row numbers of the next group are formed a cycle
-  ahead so that the decision is a compare only.
+- The P0 decision. It gates the P0 registers and moves the positions that the
+  next decision looks at, so a spare stage cannot split it. The row numbers of
+  the next group are therefore formed two groups ahead in the precompute chain
+  (see Position), and the decision is a compare of two registers.
 
 The coefficient read in P1 has 628 ps for a direct path into the P2 register,
 and the later lane stages are adder and compare logic well inside the budget.
@@ -479,6 +515,71 @@ every edge and both lanes run at the full rate. In the cycles shown the queue
 is full only in cycles 4 and 12, and from cycle 4 on each group's rows have
 been in the queue for at least two cycles when it enters. Four groups use three
 rows, which is 0.75 rows per cycle.
+
+The RTL keeps the rate with the same depth. The front-end unit bench gave the
+trace below at step 3, ``LANES`` = 2 and start 3.0 (cycle 0 follows the edge
+that issues points 0 and 1). The queue first holds eight rows in cycle 1, and
+a group is issued at every edge. Across row 512 the bench kept one group per
+cycle too.
+
+.. list-table:: Simulated trace, step 3, LANES = 2, start 3.0
+   :header-rows: 1
+
+   * - Cycle
+     - Head
+     - Rows held
+     - Pair read or arriving
+     - Issued at next edge
+   * - -1
+     - 0
+     - 0 to 3
+     - 4, 5 arriving, 6, 7 read
+     - points 0, 1
+   * - 0
+     - 0
+     - 0 to 5
+     - 6, 7 arriving
+     - 2, 3
+   * - 1
+     - 0
+     - 0 to 7
+     -
+     - 4, 5
+   * - 2
+     - 0
+     - 0 to 7
+     -
+     - 6, 7
+   * - 3
+     - 1
+     - 1 to 7
+     - 8, 9 read
+     - 8, 9
+   * - 4
+     - 2
+     - 2 to 7
+     - 8, 9 arriving
+     - 10, 11
+   * - 5
+     - 3
+     - 3 to 9
+     -
+     - 12, 13
+   * - 6
+     - 3
+     - 3 to 9
+     - 10, 11 read
+     - 14, 15
+   * - 7
+     - 4
+     - 4 to 9
+     - 10, 11 arriving
+     - 16, 17
+   * - 8
+     - 5
+     - 5 to 11
+     - 12, 13 read
+     - 18, 19
 
 Tile supply
 ~~~~~~~~~~~
