@@ -494,4 +494,5 @@ The scan flip-flops have only a QN output, so each flip-flop of a chain
 inverts the bit that it passes on. A chain of odd length therefore inverts its
 data from ``scan_in`` to ``scan_out``, and one of even length does not. The
 chain lengths are those of the stitched netlist. With ``scan_en`` at
-0 the scan inputs have no effect.
+0 the scan inputs have no effect, and ``scan_out`` has no defined value and is
+not read.

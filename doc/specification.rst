@@ -735,6 +735,15 @@ path from ``core_rst_n`` to ``tile_ready`` would leave 941 - 28 - 470 - 423 =
 both ports absorb the cycle that this costs, and the reset is registered before
 it reaches either port.
 
+In ``func`` the scan ports keep the 5 ns budget of ``shift`` as well. They
+cannot meet it in one core period, so the functional constraints give them a
+multicycle path of six core cycles, with the hold check at the launch edge.
+This is safe because ``scan_en`` is 0 in ``func``, so every scan flip-flop
+takes D and never SI, and ``scan_out`` is read only in ``shift`` (Interface,
+Scan). Every bench run toggles ``scan_in`` at random with ``scan_en`` at 0, so
+on a scan netlist a path from SI that did matter would break the bit-exact
+checks.
+
 Floorplan
 ---------
 

@@ -1092,6 +1092,10 @@ module maggiore_tb;
       core_edge_time = $realtime;
       core_cycle++;
       #(core_drive_delay);
+      // The scan inputs must have no effect while scan_en is 0, so they toggle
+      // at random through every run. On a scan netlist this checks the
+      // multicycle budget that the functional constraints give them.
+      scan_in = 9'($urandom);
       core_step();
       ->core_tick;
     end

@@ -51,8 +51,10 @@ set_input_delay {*}$core_clock -max 5000 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 5000 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-# In this mode SI is not selected and scan_out is not observed, but the ports keep the 5 ns budget of shift.
-# Six core cycles are allowed for it, and the hold check stays at the launch edge.
+# scan_en is 0 in this mode, so every SDFH cell takes D and never SI, and scan_out is read only in shift.
+# The ports keep the 5 ns budget of shift over six core cycles, with the hold check at the launch edge.
+# Every bench run toggles scan_in at random with scan_en at 0, which shows on a scan netlist that SI has no
+# effect here.
 set_multicycle_path -setup 6 -from $core_scan_inputs
 set_multicycle_path -hold 5 -from $core_scan_inputs
 set_multicycle_path -setup 6 -to $core_scan_outputs
