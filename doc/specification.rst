@@ -784,6 +784,15 @@ We take 212 x 133 um, with a keep-out of 53 x 44.3 um.
      - 28,196 um2
      - 49.4%
 
+The first synthesis at ``LANES`` = 2 gave 39,055 standard cells and 4,843 um2
+before scan, below the plan figure, and set ``LANES`` = 2 (``LANES`` = 1 and 3
+gave 24,481 and 56,850 cells, see runs). The floorplan script solves the same
+equations from the synthesized area on the placement grid, which gives a core
+of 206.874 x 129.600 um (die 211.194 x 133.920 um), a keep-out of 51.732 x
+43.2 um, channels of 16.0 um and 6.8 um from the macro row to the keep-out. Its
+utilization is 54.00% of the core less the keep-out and 49.49% of the whole
+core. This outline is to be fixed at RTL freeze.
+
 We use the core less the keep-out as the base, because no cell can be placed
 in the keep-out (Design review, finding 7). Read as the whole-core figure, 54%
 would shrink the core to about 203 x 127 um, and the macro row would no longer
