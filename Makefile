@@ -92,6 +92,16 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# SIGN-OFF
+# The whole run of the sign-off command on the final layout, then the project's own scripts on the final netlist.
+.PHONY: signoff
+signoff: final views
+	@status=0; \
+	signoff run signoff/maggiore.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FLOW)/final.v || status=1; \
+	exit $$status
+
+include flow/backend.mk
 include signoff/checks.mk
 
 # PICTURES

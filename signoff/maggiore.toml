@@ -22,3 +22,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["job_sync.request", "job_sync.acknowledge", "job_running", "coefficient_error"]
+reason = "the four-phase job request and acknowledge, and the busy and coefficient-error levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["job_sync.job_word"]
+reason = "the ring holds the job registers from the update until the handshake is idle, and the core captures them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["job_sync.reject"]
+reason = "the core holds reject with its acknowledge, and the ring samples it only while its synchronized acknowledge is high"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = [
+  "out_data[14]", "out_data[62]", "out_data[96]", "out_data[97]", "out_data[98]", "out_data[99]", "out_data[100]", "out_data[101]",
+  "out_data[102]", "out_data[103]", "out_data[104]", "out_data[105]", "out_data[106]", "out_data[107]", "out_data[108]", "out_data[109]",
+  "out_data[110]", "out_data[111]", "out_data[112]", "out_data[113]", "out_data[114]", "out_data[115]", "out_data[116]", "out_data[117]",
+  "out_data[118]", "out_data[119]", "out_data[120]", "out_data[121]", "out_data[122]", "out_data[123]", "out_data[124]", "out_data[125]",
+  "out_data[126]", "out_data[127]", "out_data[128]", "out_data[129]", "out_data[130]", "out_data[131]", "out_data[132]", "out_data[133]",
+  "out_data[134]", "out_data[135]", "out_data[136]", "out_data[137]", "out_data[138]", "out_data[139]", "out_data[140]", "out_data[141]",
+  "out_data[142]", "out_data[143]", "out_data[144]", "out_data[145]", "out_data[146]", "out_data[147]", "out_data[148]", "out_data[149]",
+  "out_data[150]", "out_data[151]", "out_data[152]", "out_data[153]", "out_data[154]", "out_data[155]", "out_data[156]", "out_data[157]",
+  "out_data[158]", "out_data[159]", "out_data[160]", "out_data[161]", "out_data[162]", "out_data[163]", "out_data[164]", "out_data[165]",
+  "out_data[166]", "out_data[167]", "out_data[168]", "out_data[169]", "out_data[170]", "out_data[171]", "out_data[172]", "out_data[173]",
+  "out_data[174]", "out_data[175]", "out_data[176]", "out_data[177]", "out_data[178]", "out_data[179]", "out_data[180]", "out_data[181]",
+  "out_data[182]", "out_data[183]", "out_data[184]", "out_data[185]", "out_data[186]", "out_data[187]", "out_data[188]", "out_data[189]",
+  "out_data[190]", "out_data[191]",
+]
+reason = "slots 2 and 3 are never valid at LANES = 2 and bit 14 of each slot is 0 (Interface, Output beats)"

@@ -118,6 +118,11 @@ set_multicycle_path -setup 6 -from [get_ports scan_en]
 set_multicycle_path -hold 5 -from [get_ports scan_en]
 set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 
+# PORT BUFFERS
+# Each signal port gets a buffer of its own beside its pin, so that the port's driver and load meet one
+# cell and not the logic behind it. scan_en is free of its case analysis here, so it is buffered too.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
