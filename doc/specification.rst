@@ -791,7 +791,19 @@ equations from the synthesized area on the placement grid, which gives a core
 of 206.874 x 129.600 um (die 211.194 x 133.920 um), a keep-out of 51.732 x
 43.2 um, channels of 16.0 um and 6.8 um from the macro row to the keep-out. Its
 utilization is 54.00% of the core less the keep-out and 49.49% of the whole
-core. This outline is to be fixed at RTL freeze.
+core.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 81c9aa5, the last commit that changed rtl/. The
+first full pass (runs, first full pass) closed setup with +100 ps and hold
+with +4.4 ps at sign-off, with coverage at 100% of lines and branches and 29 of
+30 and 19 of 20 mutants caught, so no report called for an RTL change. The
+outline is fixed from the frozen netlist: core 206.874 x 129.600 um, die
+211.194 x 133.920 um, a die area of 28,283.1 um2. From here on an RTL change
+needs a reason from a report, a review or a failing test, given in its commit
+and in runs.
 
 We use the core less the keep-out as the base, because no cell can be placed
 in the keep-out (Design review, finding 7). Read as the whole-core figure, 54%

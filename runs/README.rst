@@ -49,5 +49,30 @@ are for routed runs only. Area is standard-cell area without taps, in um2.
      - 37,194
      - 5,124
      - 03-placement
+   * - First routed database, whole sign-off run
+     - GDS
+     - +40.5
+     - 0
+     - +1.1
+     - not read
+     - 0
+     - not read
+     - 5,254
+     - 04-first-routed-signoff
+   * - First full pass and whole sign-off run
+     - GDS
+     - +100.0
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 39,237
+     - 5,342
+     - 05-first-full-pass
 
 ``LANES`` is 2. The count of the first synthesis set it (01-first-synthesis).
+
+RTL freeze is declared on commit 81c9aa5, the last commit that changed rtl/.
+The frozen netlist at 54% of the core less the keep-out gives a core of
+206.874 x 129.600 um and a die of 211.194 x 133.920 um, so die_area_um2 =
+28,283.1 (05-first-full-pass).

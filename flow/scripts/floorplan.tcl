@@ -18,15 +18,19 @@ set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 
 # OUTLINE
-# Synthesized cells and macros fill the utilization target of the core less the keep-out. The core is a
-# whole number of eight-row steps tall, which puts its north edge, and so the SRAM pins, on M4 tracks.
+# The outline was set from the frozen netlist at 54% of the core less the keep-out, and is fixed from
+# then on. The core is a whole number of eight-row steps tall, which puts its north edge, and so the SRAM
+# pins, on M4 tracks. The utilization that these cells give is checked against the target.
+set core_width 206.874
+set core_height 129.600
 set areas [design_areas $block]
 set used_area [expr {[dict get $areas cells] + [dict get $areas macros]}]
 set keep_out_fraction [expr {$keep_out_width_fraction * $keep_out_height_fraction}]
-set core_area [expr {$used_area / ($utilization * (1.0 - $keep_out_fraction))}]
-set row_step [expr {8 * $row_height}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_step) * $row_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set placeable_utilization [expr {$used_area / ($core_width * $core_height * (1.0 - $keep_out_fraction))}]
+if {abs($placeable_utilization - $utilization) > 0.01} {
+  error [format "the fixed outline gives %.2f%% of the core less the keep-out, not %.0f%%" \
+    [expr {100.0 * $placeable_utilization}] [expr {100.0 * $utilization}]]
+}
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]

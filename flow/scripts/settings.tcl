@@ -62,7 +62,6 @@ set abc_load_ff 3.898 ;# four buffer inputs, as the platform gives ABC
 set sram_master fakeram_256x128
 set tap_cell TAPCELL_ASAP7_75t_R
 set utilization 0.54
-set aspect_ratio 1.6
 set keep_out_width_fraction 0.25
 set keep_out_height_fraction [expr {1.0 / 3}]
 set core_margin 2.16
