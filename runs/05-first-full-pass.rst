@@ -53,3 +53,12 @@ Setup slack improved from +12.0 ps at placement to +100 ps with extracted
 parasitics and the built tree, and hold at FF from -8.2 ps with ideal clocks
 to +4.4 ps after hold repair. The RTL needs no timing change, and RTL freeze
 is declared on this pass.
+
+A second routed run from the placement with port buffers, with hold and slew
+margins of 15 and 25 at global route and scan_en repaired there, routed with
+no violation. Its whole sign-off run cleared both electrical items, with setup
++57 ps at SS and hold +0.34 ps at FF, and failed only record (setup slack
+0.057 ns against the recorded 0.100) and the two pending rows that no longer
+match anything. Hold stands 15 ps below the global-route estimate on port
+inputs, so the hold margin needs raising or a hold stage on the routed
+database. That run was not recorded and its rows are not yet removed.

@@ -41,12 +41,13 @@ report_stage global_route_before_repair
 # REPAIR
 # Timing is repaired again on the routed wires, and the cells that repair moves are routed again. The scan
 # enable tree is repaired with its case analysis lifted, which would otherwise hide it; its routed slews
-# were up to 490 ps against the 320 ps limit.
+# were up to 490 ps against the 320 ps limit. Extracted slews on long nets of high fanout came out up to 20%
+# above these estimates, and hold at FF up to 14 ps lower, worst on the tile port's inputs, hence the margins.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 file delete $dir/congestion_after_repair.rpt
 global_route -start_incremental
 detailed_placement
