@@ -92,3 +92,8 @@ max = 101.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: die 211.194 x 133.920 um
+[[goal]]
+figure = "die_area_um2"
+max = 28284
