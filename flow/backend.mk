@@ -1,6 +1,7 @@
 # BACK END
 # Clock tree, routing, final database and hand-off views, in the stages and with the hashes of the Makefile.
-ROUTE_THREADS ?= $(THREADS)
+# Detailed routing runs at eight threads, pinned so that a rebuild repeats it exactly.
+ROUTE_THREADS ?= 8
 VIEWS := build/views
 DESIGN := maggiore
 
