@@ -5,20 +5,19 @@ ROUTE_THREADS ?= 8
 VIEWS := build/views
 DESIGN := maggiore
 
-.PHONY: cts global_route route final views
+.PHONY: cts global_route route hold_eco final
 
 cts: $(FLOW)/cts.odb
 global_route: $(FLOW)/global_route.odb
 route: $(FLOW)/route.odb
+hold_eco: $(FLOW)/hold_eco.odb
 final: $(FLOW)/final.odb
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN).v \
-  $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef $(VIEWS)/$(DESIGN).gds $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 
 $(FLOW)/cts.inputs: $(FLOW)/place.inputs flow/scripts/cts.tcl flow/scripts/clock_report.tcl FORCE
 $(FLOW)/global_route.inputs: $(FLOW)/cts.inputs flow/scripts/global_route.tcl FORCE
 $(FLOW)/route.inputs: $(FLOW)/global_route.inputs flow/scripts/detailed_route.tcl FORCE
-$(FLOW)/final.inputs: $(FLOW)/route.inputs flow/scripts/final.tcl flow/scripts/stream_gds.py flow/scripts/layout_image.py FORCE
-$(FLOW)/views.inputs: $(FLOW)/final.inputs flow/scripts/views.tcl FORCE
+$(FLOW)/hold_eco.inputs: $(FLOW)/route.inputs flow/scripts/extract.tcl flow/scripts/hold_buffers.tcl flow/scripts/hold_eco.tcl FORCE
+$(FLOW)/final.inputs: $(FLOW)/hold_eco.inputs flow/scripts/final.tcl flow/scripts/stream_gds.py flow/scripts/layout_image.py FORCE
 
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs | $(FLOW)/place.odb
 	$(call logged,$(OPENROAD) flow/scripts/cts.tcl,cts)
@@ -30,29 +29,16 @@ $(FLOW)/global_route.odb: $(FLOW)/global_route.inputs | $(FLOW)/cts.odb
 $(FLOW)/route.odb: $(FLOW)/route.inputs | $(FLOW)/global_route.odb
 	$(call logged,THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/detailed_route.tcl,detailed_route)
 
-$(FLOW)/final.odb: $(FLOW)/final.inputs | $(FLOW)/route.odb
+# Hold is repaired in two rounds, the first on parasitics extracted from the routed database in a session
+# of its own, the second on those of the first round's result.
+$(FLOW)/hold_eco.odb: $(FLOW)/hold_eco.inputs | $(FLOW)/route.odb
+	$(call logged,DATABASE=$(FLOW)/route.odb SPEF=$(FLOW)/route.spef $(OPENROAD) flow/scripts/extract.tcl,route_extract)
+	$(call logged,ROUND=1 INPUT_DB=$(FLOW)/route.odb INPUT_SPEF=$(FLOW)/route.spef OUTPUT_DB=$(FLOW)/hold_eco_1.odb \
+	  THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/hold_eco.tcl,hold_eco_1)
+	$(call logged,ROUND=2 INPUT_DB=$(FLOW)/hold_eco_1.odb INPUT_SPEF=$(FLOW)/hold_eco_1.spef OUTPUT_DB=$@ \
+	  THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/hold_eco.tcl,hold_eco_2)
+
+$(FLOW)/final.odb: $(FLOW)/final.inputs | $(FLOW)/hold_eco.odb
 	$(call logged,$(OPENROAD) flow/scripts/final.tcl,final)
 
-# HAND-OFF VIEWS
-$(VIEWS)/$(DESIGN)_%.lib: $(FLOW)/views.inputs | $(FLOW)/final.odb
-	$(call logged,CORNER=$* VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/scripts/views.tcl,views_$*)
-
-$(VIEWS)/$(DESIGN).lef: $(FLOW)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW)/final.lef $@
-
-$(VIEWS)/$(DESIGN).v: $(FLOW)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW)/final.v $@
-
-$(VIEWS)/$(DESIGN).gds: $(FLOW)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW)/final.gds $@
-
-$(VIEWS)/$(DESIGN)_%.spef: $(FLOW)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW)/final_$*.spef $@
-
-$(VIEWS)/%.sdc: flow/constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+include flow/views.mk

@@ -1,6 +1,7 @@
 source flow/scripts/settings.tcl
 source flow/scripts/clock_report.tcl
-open_stage $flow_dir/route.odb
+source flow/scripts/hold_buffers.tcl
+open_stage $flow_dir/hold_eco.odb
 set ::clock_tree_built 1
 
 set dir $report_dir/final
@@ -13,13 +14,11 @@ global_connect
 check_supplies
 check_macros
 
-# DATABASE, DEF, ABSTRACT AND NETLISTS
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
+# DATABASE, DEF AND NETLISTS
+# The database and the DEF are written ahead of extraction, which drops the router's patches. The abstract is
+# written with the other views by make views.
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
-# The abstract keeps each layer's shapes, merged only across small gaps, so that the keep-out stays open to the
-# chip's wiring.
-write_abstract_lef $flow_dir/final.lef
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -80,6 +79,11 @@ set channel [open $dir/summary.txt a]
 puts $channel [format "cells without fill, decap and taps: %d, %.1f um2; fill and decap cells: %d" $logic_cells $logic_area $fill_cells]
 puts $channel [format "utilization without fill over the core less the keep-out: %.2f%%" \
   [expr {100.0 * ($logic_area + [dict get $areas macros]) / ([dict get $areas core] - [dict get $areas keep_out])}]]
+set hold_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]]} { dict incr hold_buffers [driven_pins $inst] }
+}
+puts $channel "hold buffers by the pins that they drive: $hold_buffers"
 close $channel
 report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $dir/hold_paths.txt
