@@ -99,10 +99,12 @@ signoff: final views
 	@status=0; \
 	signoff run signoff/maggiore.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FLOW)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 include flow/backend.mk
 include signoff/checks.mk
+include signoff/views.mk
 
 # PICTURES
 # The placed layout picture of the README; a committed file, rebuilt by this rule.

@@ -793,6 +793,34 @@ of 206.874 x 129.600 um (die 211.194 x 133.920 um), a keep-out of 51.732 x
 utilization is 54.00% of the core less the keep-out and 49.49% of the whole
 core.
 
+Planned size
+~~~~~~~~~~~~
+
+The plan put the block at about 46,000 placed cells. We now plan on about
+40,000: 39,055 cells from synthesis at ``LANES`` = 2 and 39,817 placed and
+routed cells without taps, fill and decap in the second routed run (runs,
+first full pass). The plan figure assumed about 4,000 hold buffers on the SRAM
+inputs at FF. Hold repair added 2,071 buffers in that run (1,361 after the
+clock tree and 710 at global route), and the tree, tie cells and slew repair
+about 380 more, so the count rose from 37,366 at placement to 39,817.
+``LANES`` = 3 would place about 54,000 cells and needs a seventh SRAM, which
+the six-SRAM floorplan does not hold. The function is neither cut nor padded
+to reach a count, and the outline and the 54% utilization follow from the
+synthesized area, not from the cell count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan estimate
+     - Planned now
+   * - Placed cells without taps and fill
+     - about 46,000
+     - about 40,000
+   * - Cell area before scan, tree and repair
+     - about 5,500 um2
+     - 4,843 um2
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -867,7 +895,8 @@ Pins
      - clocks, resets, ring, ``scan_en``, ``scan_in``, ``scan_out``
      - 27
      - M5
-     - ``core_clk`` at the middle, ``ring_clk`` and the ring pins at the west
+     - clocks and resets at the middle, the ring pins west of them and the
+       scan pins east
    * - North
      - none
      - 0

@@ -1,34 +1,239 @@
 source flow/scripts/settings.tcl
-set corner $::env(CORNER)
+set view $::env(VIEW)
+set database $::env(FINAL_DB)
 set views_dir $::env(VIEWS_DIR)
-file mkdir $views_dir
+set views_report_dir $::env(VIEWS_REPORT_DIR)
+file mkdir $views_dir $views_report_dir
+set header "Written by make views (flow/views.mk) from the final database; views/ holds the copy made by make views-commit"
 
-# ONE CORNER
-# A view is written in a session that holds its corner alone: with both loaded, the fast view would take the
-# slow corner's clock-to-output.
+if {$view eq "lef"} {
+  read_db $database
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_width [$die dx]
+  set die_height [$die dy]
+  if {[$die xMin] != 0 || [$die yMin] != 0} { error "the die does not start at the origin" }
+  proc microns {value} {
+    global dbu
+    return [format %.3f [expr {double($value) / $dbu}]]
+  }
+
+  # PINS
+  # Supply pins are the chip's M8 and M9 straps that pdngen drew as block pins.
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![llength $shapes]} { error "port [$bterm getName] has no pin shape" }
+    lappend pins [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] [lsort -dictionary $shapes]]
+  }
+  set pins [lsort -dictionary -index 0 $pins]
+
+  # Nothing else of the block may lie on M8 or M9, because the abstract leaves those layers open.
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} continue
+        set layer [[$wire getTechLayer] getName]
+        if {$layer ni {M8 M9}} continue
+        set inside 0
+        foreach bpin [[$block findBTerm [$net getName]] getBPins] {
+          foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq $layer && [$wire xMin] >= [$box xMin] && [$wire yMin] >= [$box yMin]
+                && [$wire xMax] <= [$box xMax] && [$wire yMax] <= [$box yMax]} { set inside 1 }
+          }
+        }
+        if {!$inside} { error "[$net getName] has a $layer shape outside its pins" }
+      }
+    }
+  }
+
+  # OBSTRUCTIONS
+  # M1 to M7 are covered over the whole die, the keep-out included. Each pin is left open on its own layer by
+  # two track pitches, so that the top's router may reach it along the edge too. The kit's spacing to wide
+  # metal, 0.072 um on M4 and M5, applies to the cover: an opening of one pitch left core_clk with no access
+  # point (DRT-0073).
+  set obstructions {}
+  foreach layer_name $signal_layers {
+    set opening [expr {2 * [[$tech findLayer $layer_name] getPitch]}]
+    set notches [dict create west {} east {} south {} north {}]
+    set depths [dict create west 0 east 0 south 0 north 0]
+    foreach pin $pins {
+      foreach shape [lindex $pin 3] {
+        lassign $shape layer x0 y0 x1 y1
+        if {$layer ne $layer_name} continue
+        if {$x0 == 0} {
+          set edge west
+          set depth $x1
+          set span [list [expr {$y0 - $opening}] [expr {$y1 + $opening}]]
+        } elseif {$x1 == $die_width} {
+          set edge east
+          set depth [expr {$die_width - $x0}]
+          set span [list [expr {$y0 - $opening}] [expr {$y1 + $opening}]]
+        } elseif {$y0 == 0} {
+          set edge south
+          set depth $y1
+          set span [list [expr {$x0 - $opening}] [expr {$x1 + $opening}]]
+        } elseif {$y1 == $die_height} {
+          set edge north
+          set depth [expr {$die_height - $y0}]
+          set span [list [expr {$x0 - $opening}] [expr {$x1 + $opening}]]
+        } else {
+          error "[lindex $pin 0] on $layer_name does not touch the die edge"
+        }
+        dict lappend notches $edge $span
+        dict set depths $edge [expr {max([dict get $depths $edge], $depth + $opening)}]
+      }
+    }
+    set west [dict get $depths west]
+    set east [expr {$die_width - [dict get $depths east]}]
+    set south [dict get $depths south]
+    set north [expr {$die_height - [dict get $depths north]}]
+    set rects [list [list $west $south $east $north]]
+
+    # Each edge strip is covered between its merged notches.
+    foreach edge {west east south north} {
+      if {[dict get $depths $edge] == 0} continue
+      switch $edge {
+        west { set low 0; set high $die_height }
+        east { set low 0; set high $die_height }
+        south { set low $west; set high $east }
+        north { set low $west; set high $east }
+      }
+      set free $low
+      set segments {}
+      foreach span [lsort -integer -index 0 [dict get $notches $edge]] {
+        lassign $span from to
+        if {$edge in {south north} && ($from < $west || $to > $east)} {
+          error "a pin on $layer_name meets the corner of the $edge edge"
+        }
+        if {$edge in {west east} && (($from < $south && $south > 0) || ($to > $north && $north < $die_height))} {
+          error "a pin on $layer_name meets the corner of the $edge edge"
+        }
+        set from [expr {max($from, $low)}]
+        set to [expr {min($to, $high)}]
+        if {$from > $free} { lappend segments [list $free $from] }
+        set free [expr {max($free, $to)}]
+      }
+      if {$free < $high} { lappend segments [list $free $high] }
+      foreach segment $segments {
+        lassign $segment from to
+        switch $edge {
+          west { lappend rects [list 0 $from $west $to] }
+          east { lappend rects [list $east $from $die_width $to] }
+          south { lappend rects [list $from 0 $to $south] }
+          north { lappend rects [list $from $north $to $die_height] }
+        }
+      }
+    }
+    lappend obstructions $layer_name $rects
+  }
+
+  # ABSTRACT
+  set lef [open $views_dir/$design.lef w]
+  puts $lef "# $header"
+  puts $lef "VERSION 5.8 ;"
+  puts $lef "BUSBITCHARS \"\[\]\" ;"
+  puts $lef "DIVIDERCHAR \"/\" ;"
+  puts $lef "UNITS\n  DATABASE MICRONS $dbu ;\nEND UNITS\n"
+  puts $lef "MACRO $design"
+  puts $lef "  CLASS BLOCK ;"
+  puts $lef "  ORIGIN 0 0 ;"
+  puts $lef "  FOREIGN $design 0 0 ;"
+  puts $lef "  SIZE [microns $die_width] BY [microns $die_height] ;"
+  foreach pin $pins {
+    lassign $pin name direction use shapes
+    puts $lef "  PIN $name"
+    puts $lef "    DIRECTION $direction ;"
+    puts $lef "    USE $use ;"
+    puts $lef "    PORT"
+    set current ""
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ne $current} {
+        puts $lef "      LAYER $layer ;"
+        set current $layer
+      }
+      puts $lef "        RECT [microns $x0] [microns $y0] [microns $x1] [microns $y1] ;"
+    }
+    puts $lef "    END"
+    puts $lef "  END $name"
+  }
+  puts $lef "  OBS"
+  foreach {layer rects} $obstructions {
+    puts $lef "    LAYER $layer ;"
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      puts $lef "      RECT [microns $x0] [microns $y0] [microns $x1] [microns $y1] ;"
+    }
+  }
+  puts $lef "  END"
+  puts $lef "END $design\n\nEND LIBRARY"
+  close $lef
+  puts "abstract: [llength $pins] pins, obstructions on [join $signal_layers {, }]"
+  exit
+}
+
+# TIMING MODEL
+# One corner a session: with both corners loaded, the fast model takes the slow corner's clock-to-output.
+lassign [split $view :] mode corner
 set_thread_count $threads
 foreach lib $libraries($corner) {
   read_liberty $lib
 }
-read_db $flow_dir/final.odb
-read_spef $flow_dir/final_$corner.spef
+read_db $database
+read_spef $::env(FINAL_SPEF)
 set ::clock_tree_built 1
 
-# CONSTRAINTS WITHOUT THE PORT DRIVER
-# write_timing_model counts the clock port's driving cell into every arc, so the functional constraints are
-# read without set_driving_cell; the top level adds its own drivers.
-set channel [open flow/constraints/func.sdc]
+# write_timing_model counts the clock port's driving cell into every arc, and it adds the top's load to an
+# output arrival that already holds set_load. The mode's constraints are therefore read without either, and
+# the top level gives its own drivers and loads.
+set channel [open flow/constraints/$mode.sdc]
 set text [read $channel]
 close $channel
-set sdc $flow_dir/views_func.sdc
+set text [regsub -all -line {^(set_driving_cell|set_load) .*$} $text ""]
+
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, which would leave the gated
+# registers, and with them most of the scan chains, out of the shift model. scan_en is left free there
+# instead, so the model holds the shift and the capture paths at the test clocks.
+if {$mode eq "shift" && ![regsub -all -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text "" text]} {
+  error "flow/constraints/shift.sdc no longer holds scan_en at 1 by case analysis"
+}
+set sdc $views_report_dir/${mode}_model.sdc
 set channel [open $sdc w]
-puts -nonewline $channel [regsub -all -line {^set_driving_cell .*$} $text ""]
+puts -nonewline $channel $text
 close $channel
 read_constraints $sdc
 
-# TIMING MODEL
-# The model holds the tree's latency from the port, with no source latency of its own.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-file mkdir $report_dir/views
-report_checks -path_delay min_max -group_path_count 5 -format end > $report_dir/views/checks_$corner.txt
+set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set model $views_report_dir/$library.model.lib
+write_timing_model -library_name $library -cell_name $design $model
+report_checks -path_delay min_max -group_path_count 5 -format end > $views_report_dir/${library}_checks.txt
+
+# SUPPLY PINS
+# The model gives VDD and VSS as signal inputs. They become supply pins, so that a top netlist without
+# supply connections links, and the header line is added.
+set channel [open $model]
+set text [read $channel]
+close $channel
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} { error "$model has no nominal voltage" }
+set supplies [list $power_net primary_power $voltage $ground_net primary_ground 0.0]
+set voltage_maps ""
+foreach {net type level} $supplies {
+  append voltage_maps "  voltage_map ($net, $level);\n"
+  set pattern "    pin\\(\"$net\"\\) \\{\n      direction : input;\n      capacitance : \[0-9.\]+;\n    \\}"
+  set replacement "    pg_pin(\"$net\") {\n      voltage_name : $net;\n      pg_type : $type;\n    }"
+  if {![regsub $pattern $text $replacement text]} { error "$model has no pin $net to turn into a supply pin" }
+}
+if {![regsub {\n  nom_process} $text "\n$voltage_maps\n  nom_process" text]} { error "$model has no nom_process" }
+set channel [open $views_dir/$library.lib w]
+puts $channel "/* $header */"
+puts -nonewline $channel $text
+close $channel
+puts "model: $views_dir/$library.lib"
