@@ -110,3 +110,7 @@ include signoff/views.mk
 # The placed layout picture of the README; a committed file, rebuilt by this rule.
 doc/images/placed.png: $(FLOW)/place.odb flow/scripts/place_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DB=$(FLOW)/place.odb PICTURE=$@ openroad -no_init -exit flow/scripts/place_picture.tcl
+
+# The routed layout picture of the README, drawn by the final stage from the GDS.
+doc/images/routed.png: $(FLOW)/final.odb
+	cp $(FLOW)/reports/final/layout.png $@

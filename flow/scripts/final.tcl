@@ -81,7 +81,7 @@ puts $channel [format "utilization without fill over the core less the keep-out:
   [expr {100.0 * ($logic_area + [dict get $areas macros]) / ([dict get $areas core] - [dict get $areas keep_out])}]]
 set hold_buffers [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^hold\d+$} [$inst getName]]} { dict incr hold_buffers [driven_pins $inst] }
+  if {[regexp {^hold(\d+|_eco_\d+_\d+)$} [$inst getName]]} { dict incr hold_buffers [driven_pins $inst] }
 }
 puts $channel "hold buffers by the pins that they drive: $hold_buffers"
 close $channel

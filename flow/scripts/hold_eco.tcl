@@ -76,7 +76,35 @@ foreach {layer adjustment} {M2 0.5 M3 0.5 M4 0.3 M5 0.3 M6 0.3 M7 0.3} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {$round == 1} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+} else {
+  # After its first move the repair times every net by the placement estimate, and left endpoints up to
+  # 9 ps short of its own figure (runs/10). Here each endpoint still under the margin gets a buffer at its
+  # own pin, timed from the extraction, where setup can take it.
+  set hold_buffer [lindex $pass_buffer 0]
+  set inserted 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set paths [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$hold_margin - 0.001}]]
+    if {![llength $paths]} break
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set setup [get_property [find_timing_paths -path_delay max -scenes ss -through $pin] slack]
+      if {$setup < 3 * $hold_margin} {
+        puts [format "hold repair: %s left at %.1f ps, setup slack %.1f ps" [get_full_name $pin] \
+          [get_property $path slack] $setup]
+        continue
+      }
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name hold_eco_${round}_$inserted \
+        -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+      incr inserted
+    }
+  }
+  puts "hold repair: $inserted buffers at endpoint pins"
+}
 
 # Only new and resized cells may move in legalization: the rest are locked around it.
 set changed {}
@@ -117,7 +145,8 @@ puts $channel [join $new_cells \n]
 close $channel
 
 # REROUTE
-# Every net whose pins were added, moved or resized loses its wires and is routed again; the rest keep theirs.
+# Every net whose pins were added, moved or resized loses its wires. The detailed router then works the whole
+# block again from the guides, and endpoints away from the repair came back within 1 ps of hold (runs/10).
 set dirty [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
