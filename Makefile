@@ -114,3 +114,10 @@ doc/images/placed.png: $(FLOW)/place.odb flow/scripts/place_picture.tcl
 # The routed layout picture of the README, drawn by the final stage from the GDS.
 doc/images/routed.png: $(FLOW)/final.odb
 	cp $(FLOW)/reports/final/layout.png $@
+
+# SURVIVING MUTANTS
+# Bounded checks that mutants 3 and 102 change nothing that the lanes receive. The same checks must fail on
+# two mutants that the bench catches, and must reach both divergences. They take about an hour.
+.PHONY: survivors
+survivors:
+	OUT=build/formal/survivors tests/formal/run_survivors.sh

@@ -1003,15 +1003,17 @@ the results are recorded in ``runs/``.
      - As in Interface, Register ring
    * - ``core_reset``
      - Core reset alone in mid-traffic, with ``out_ready`` low, with the job
-       idle, in each phase of the handshake, at the minimum length, with beats
+       idle, in every core cycle of the handshake, at the minimum length, with beats
        offered on both ports around each reset edge, and a controller model
        that is not reset
      - As in Interface, Resets, and the next job completes
    * - ``ring_reset``
-     - Ring reset alone in mid-traffic and in each handshake phase
+     - Ring reset alone in mid-traffic and in every ring cycle of the
+       handshake
      - As in Interface, Resets
    * - ``both_resets``
-     - Both resets together at their minimum lengths, from a random state
+     - Both resets together at their minimum lengths, in every core cycle of
+       the handshake and from a state left by random traffic
      - As in Interface, Resets
    * - ``random``
      - Random jobs, traffic and stalls
@@ -1026,3 +1028,93 @@ with the polarity that the chain's length gives, and run a short four-state simu
 control output may be unknown after reset. The sign-off command runs the bench
 on the RTL and on the netlists, draws mutants from the first version whose
 bench passes, and measures coverage from RTL freeze on.
+
+The sign-off command leaves two mutants uncaught (3 and 102), which no bench
+run can reach. ``tests/formal/run_survivors.sh`` shows, over the first 19 or
+20 core cycles from reset, that neither changes what the lanes receive (runs,
+surviving mutants).
+
+Reset, scan and four-state rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's requirements add rules for resets, scan and four-state
+simulation. The table names the run that covers each of them. Bench runs are
+named as in ``design.json``, our own checks by their make rules, and proofs by
+their files in ``tests/formal``. Every bench run starts with the power-up
+reset, in which the ring reset is held low for its minimum of four
+``ring_clk`` edges and the core reset is released only after that (Interface,
+Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Covered by
+   * - A reset of one domain alone does what Interface, Resets states, and
+       leaves the other domain and the crossing alone
+     - ``core_reset`` (idle and in traffic), ``ring_reset`` (idle and in
+       traffic), ``job_sync.sby`` for the crossing
+   * - No port accepts a transfer while the logic behind it is in reset
+     - Every run with a core reset checks that ``tile_ready`` and
+       ``out_valid`` stay low through the reset while beats are offered.
+       ``ring_reset`` checks that ``ring_out`` is 0 and that the segment reads
+       back cleared.
+   * - Each reset alone in mid-traffic
+     - ``core_reset`` (two resets during a long job, one with ``out_ready``
+       low across it), ``ring_reset`` (a job running with ``out_ready`` high
+       on 20% of cycles)
+   * - An access in the first cycle after each reset ends
+     - Core: beats are offered through every core reset, ``tile_ready``
+       must be high in cycle ``j + 2``, so the first beat is taken at edge
+       ``j + 3``, and the next job must be bit-exact. Ring: ``ring_reset``
+       starts a shift in cycle ``j + 1`` after a reset of minimum length and
+       after one of 30 cycles, and checks the word read back.
+   * - Each reset at its minimum length (4 ``core_clk``, 4 ``ring_clk``)
+     - ``core_reset`` (idle and the handshake sweep), ``ring_reset`` (idle and
+       the handshake sweep)
+   * - Both resets together at their minimum lengths
+     - ``both_resets``
+   * - Resets from a random start state
+     - The sign-off command's gate-level runs, which repeat every bench run
+       on the synthesized and final netlists from three random starts.
+       ``check-xprop`` starts the RTL and both netlists from unknown values.
+       ``both_resets`` ends with both resets from a state left by random
+       traffic.
+   * - Resets in each cycle of a transfer between clocks
+     - ``core_reset`` and ``both_resets`` place the reset in every core
+       cycle from two cycles before the update edge to 70 cycles after it,
+       beyond the six ring cycles that the handshake takes. ``ring_reset`` places it in every
+       ring cycle from three before the update to eight after it.
+       ``job_sync.sby`` proves the handshake with resets of either domain in
+       any cycle and any phase of the two clocks.
+   * - Data registers, tile buffers and coefficient tables keep their
+       contents through a reset
+     - ``core_reset``, ``ring_reset`` and ``both_resets`` load the
+       coefficient table once and check every later job bit-exact
+   * - A request still pending after a core reset is answered and reported
+       lost
+     - ``core_reset`` (``go_lost`` expected for a reset before the core can
+       see the request), ``job_sync.sby``
+   * - Scan inputs have no effect while ``scan_en`` is 0
+     - Every bench run toggles ``scan_in`` at random, on the RTL and on the
+       netlists
+   * - A pattern shifts through each of the nine chains with the polarity
+       that its length gives
+     - ``check-scan`` on the stitched netlist, ``check-scan-fails``
+   * - No control output is unknown after reset in a four-state simulation
+     - ``check-xprop`` (Icarus, on the RTL and the synthesized and final
+       netlists), ``check-xprop-fails``
+
+Some rules are covered less than fully:
+
+- Both resets at their minimum lengths from a random start cannot be run as
+  one case, because at power-up the core reset must outlast four ring cycles.
+  The random starts cover the ring reset at its minimum and a long core
+  reset, and ``both_resets`` covers the minimum lengths from traffic.
+- On the RTL the bench starts from all ones only. Random starts are run by
+  the sign-off command on the netlists.
+- The handshake sweeps run at one phase between the two clocks for each seed.
+  Other phases rest on ``job_sync.sby``.
+- A ring update in a cycle in which the ring is in reset is reached only by
+  the sweep offsets at the update edge, and its outcome is checked through the
+  job that does or does not start.

@@ -10,6 +10,7 @@ module maggiore_tb;
   localparam int MAX_COEFFICIENTS = 2048;
   localparam int MAX_SAMPLES = 4096;
   localparam int MAX_EXPECTED = 4096;
+  localparam int SWEEP_LAST = 70;                  // core cycles from the update to an idle handshake, with margin
 
   localparam int BUSY = 106;
   localparam int PENDING = 107;
@@ -349,6 +350,7 @@ module maggiore_tb;
   int core_reset_from;
   int core_reset_length;
   bit checks_armed;
+  bit powering_up;
   int core_resets;
 
   bit sweep_armed;
@@ -435,6 +437,14 @@ module maggiore_tb;
       expected_beat.delete();
     end
 
+    // POWER-UP ORDER
+    // The core reset is released only after the ring reset has been sampled low
+    // at its minimum of four edges, since the request synchronizer is not reset.
+    if (powering_up && ring_low_samples >= 4) begin
+      core_reset_length = core_cycle + 1 - core_reset_from;
+      powering_up = 0;
+    end
+
     // INPUTS
     core_rst_n = !(core_cycle >= core_reset_from && core_cycle < core_reset_from + core_reset_length);
     if (!tile_offered && tile_queue.size() > 0)
@@ -466,6 +476,7 @@ module maggiore_tb;
   int ring_reset_from;
   int ring_reset_length;
   int ring_clear_edges;
+  int ring_low_samples;
   logic host_shift;
   logic host_in;
   logic host_update;
@@ -488,6 +499,7 @@ module maggiore_tb;
     ring_low_edge[2] = ring_low_edge[1];
     ring_low_edge[1] = ring_low_edge[0];
     ring_low_edge[0] = !ring_rst_n;
+    ring_low_samples += !ring_rst_n;
     if (ring_low_edge[2]) begin
       if (ring_out !== 1'b0)
         fail("ring_out is not 0 during the ring reset");
@@ -882,7 +894,6 @@ module maggiore_tb;
 
   // TEST: CORE RESET
   task automatic test_core_reset();
-    int offsets [18] = '{-2, 0, 1, 2, 3, 4, 5, 6, 8, 12, 20, 26, 30, 32, 34, 36, 40, 56};
     int mid_lengths [2] = '{4, 13};
     int offset;
     bit lost_known;
@@ -924,9 +935,8 @@ module maggiore_tb;
     ring_write(poll_word(1), status(1, 0, 0, 0, 0, 0), FULL, "the poll after an idle core reset");
     run_job(1);
 
-    // handshake sweep
-    for (int i = 0; i < 18; i++) begin
-      offset = offsets[i];
+    // handshake sweep, one reset for each core cycle from before the update to the idle handshake
+    for (offset = -2; offset <= SWEEP_LAST; offset++) begin
       push_samples(4);
       expect_job(4);
       arm_sweep(offset, 0);
@@ -950,7 +960,6 @@ module maggiore_tb;
 
   // TEST: RING RESET
   task automatic test_ring_reset();
-    int offsets [9] = '{-3, -2, -1, 0, 1, 2, 3, 4, 6};
     logic [111:0] read;
     logic [111:0] mask;
     int offset;
@@ -964,9 +973,8 @@ module maggiore_tb;
     ring_reset_now(4);
     ring_read_back(read);
 
-    // handshake sweep
-    for (int i = 0; i < 9; i++) begin
-      offset = offsets[i];
+    // handshake sweep, one reset for each ring cycle from before the update to the idle handshake
+    for (offset = -3; offset <= 8; offset++) begin
       ring_sweep_armed = 1;
       ring_sweep_offset = offset;
       ring_write(segment(2), status(2, 1, 1, 0, 0, 0), FULL, $sformatf("the go with a ring reset at %0d", offset));
@@ -1031,13 +1039,11 @@ module maggiore_tb;
 
   // TEST: BOTH RESETS
   task automatic test_both_resets();
-    int offsets [15] = '{-2, 0, 1, 2, 3, 5, 8, 16, 24, 30, 32, 34, 36, 44, 56};
     int offset;
     load_coefficients(0);
-    for (int i = 0; i < 16; i++) begin
+    for (offset = -2; offset <= SWEEP_LAST + 1; offset++) begin
       set_restart_samples(1);
-      if (i < 15) begin
-        offset = offsets[i];
+      if (offset <= SWEEP_LAST) begin
         push_samples(0);
         expect_job(0);
         arm_sweep(offset, 1);
@@ -1140,9 +1146,10 @@ module maggiore_tb;
     core_low_edge = '{default: 1'b0};
     ring_low_edge = '{default: 1'b0};
     core_reset_from = 0;
-    core_reset_length = 8;
+    core_reset_length = 1000;
+    powering_up = 1;
     ring_reset_from = 0;
-    ring_reset_length = 5;
+    ring_reset_length = 4;
     checks_armed = 0;
     core_resets = 0;
     sweep_armed = 0;
@@ -1167,6 +1174,7 @@ module maggiore_tb;
     first_valid_cycle = -1;
     watch_first_valid = 0;
     ring_clear_edges = 0;
+    ring_low_samples = 0;
     host_shift = 1'b0;
     host_in = 1'b0;
     host_update = 1'b0;
@@ -1232,7 +1240,7 @@ module maggiore_tb;
       end
     join_none
 
-    while (core_cycle < core_reset_length + 4 || ring_cycle < ring_reset_length + 2)
+    while (powering_up || core_cycle < core_reset_length + 4 || ring_cycle < ring_reset_length + 2)
       @(core_tick);
 
     case (test_name)
