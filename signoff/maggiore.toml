@@ -58,3 +58,16 @@ names = [
   "out_data[190]", "out_data[191]",
 ]
 reason = "slots 2 and 3 are never valid at LANES = 2 and bit 14 of each slot is 0 (Interface, Output beats)"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/maggiore.lef"
+built = "build/views/maggiore.lef"
+
+[[rebuilt]]
+committed = "views/maggiore_ss.lib"
+built = "build/views/maggiore_ss.lib"
+
+[[rebuilt]]
+committed = "views/maggiore_ff.lib"
+built = "build/views/maggiore_ff.lib"
