@@ -5,6 +5,7 @@ root=$(cd "$here/../.." && pwd)
 out=${OUT:-$root/build/formal/survivors}
 rm -rf "$out"
 mkdir -p "$out/edited"
+out=$(cd "$out" && pwd)
 
 tasks=${TASKS:-"read_limit points_pending read_limit_bad points_pending_bad read_limit_reach points_pending_reach"}
 
