@@ -944,11 +944,11 @@ drop is fed from. Each SRAM's M4 supply stripes are joined by M5 straps over
 the macro. No strap enters the keep-out, and the M8 and M9 straps have no
 vias down inside it.
 
-The static drop is held to 3% of the supply on each rail, 19 mV at 0.63 V,
-with 4 mW for each active SRAM. We count all six SRAMs as active, which covers
-the five that can be busy in one cycle (two tile macros reading, one writing,
-and two coefficient tables). The cells' power comes from the activity of the
-workload run.
+The static drop is held to 3% of the supply on each rail, 21 mV at the 0.70 V
+of TT, where it is analysed, with 4 mW for each active SRAM. We count all six
+SRAMs as active, which covers the five that can be busy in one cycle (two tile
+macros reading, one writing, and two coefficient tables). The cells' power
+comes from the activity of the workload run.
 
 The 3% is measured from the block's M8 and M9 pins. The chip's grid above those
 pins adds its own drop, so the limit is split between the block and the chip

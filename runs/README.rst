@@ -69,6 +69,71 @@ are for routed runs only. Area is standard-cell area without taps, in um2.
      - 39,237
      - 5,342
      - 05-first-full-pass
+   * - Intermediate routed run, port buffers, old global-route margins
+     - GDS
+     - +59.7
+     - 0
+     - -3.8
+     - 0
+     - 0
+     - not read
+     - 5,322
+     - 11-setup
+   * - Second routed run, global-route margins of a8e7e94
+     - GDS
+     - +57.0
+     - 0
+     - +0.34
+     - 0
+     - 0
+     - 39,817
+     - 5,371
+     - 11-setup, 10-hold
+   * - Rebuild from an empty build folder, commit 4335c20
+     - detailed route
+     - +57.0
+     - 0
+     - -0.6 (flow)
+     - 0
+     - 0
+     - 39,817
+     - 5,371
+     - 06-rebuild
+   * - Variant without port buffers
+     - global route
+     - +11.8
+     - 0
+     - +15.0 (estimate)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - 11-setup
+   * - Hold repair in the routing session (stopped)
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 443,265 at 30% of the first iteration
+     - 
+     - 
+     - 10-hold
+   * - One hold repair round, extraction apart
+     - GDS
+     - +56.9
+     - 0
+     - +1.76
+     - 0
+     - 0
+     - 39,884
+     - 5,376
+     - 10-hold
+
+Records of checks that are not flow runs: 07-surviving-mutants (bounded
+proofs that mutants 3 and 102 change nothing that the lanes receive),
+08-reset-scan-walk (the reset, scan and four-state rules against their runs)
+and 09-views (the hand-off views as the top level reads them).
 
 ``LANES`` is 2. The count of the first synthesis set it (01-first-synthesis).
 

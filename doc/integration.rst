@@ -1,0 +1,804 @@
+Maggiore-IZE integration notes
+==============================
+
+Maggiore-IZE is one flat hard block, module ``maggiore``, with two clocks
+(``core_clk`` at 1.0625 GHz and ``ring_clk`` at 100 MHz), six
+``fakeram_256x128`` SRAMs along its north edge and a keep-out for the
+sample-clock PLL at its north-east corner. This note gives what the top-level
+owner needs to place the block, feed its supply and time its ports. Port
+behaviour to the cycle is in Interface, and the reasons behind the budgets are
+in Specification, Port budgets.
+
+Figures come from the signed-off database, built by ``make signoff`` from an
+empty build folder (runs/13-signoff), and from the whole sign-off run on it,
+unless a table names another source. A rebuild at the pinned thread counts
+gives the same database, so the views and every figure below can be made
+again from the repository.
+
+Instance, views and corners
+---------------------------
+
+``make views`` writes the hand-off views from the final database into
+``build/views``. The LEF and the two functional Liberty files are also
+committed under ``views/``, and every whole sign-off run checks that the
+committed copies equal the ones just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+     - Mode
+   * - GDS
+     - ``maggiore.gds``
+     - Layout of the final database, with its filler and decap cells. The
+       six SRAMs are empty cells named ``fakeram_256x128``, because the kit
+       has no layout for them.
+     -
+   * - LEF abstract
+     - ``maggiore.lef``
+     - Outline, signal pins, M8 and M9 supply pins, and one obstruction over
+       the whole outline on each of M1 to M7, opened by two track pitches
+       around each pin on the pin's own layer
+     -
+   * - Liberty, SS and FF
+     - ``maggiore_ss.lib``, ``maggiore_ff.lib``
+     - Timing models with the clock tree's latency inside
+     - func
+   * - Liberty, shift, SS and FF
+     - ``maggiore_shift_ss.lib``, ``maggiore_shift_ff.lib``
+     - Timing models of the scan chains, with ``scan_en`` free
+     - shift
+   * - Netlist
+     - ``maggiore.v``
+     - Final netlist, without filler and tap cells and without supply pins.
+       The sign-off run proves it equal to the synthesized netlist.
+     - both
+   * - SPEF
+     - ``maggiore.spef``
+     - Parasitics of the final database, for the kit's single RC corner
+     - both
+   * - SDC
+     - ``func.sdc``, ``shift.sdc``
+     - Constraints of each mode, with the budgets and exceptions and their
+       reasons
+     - one each
+
+The corners are those of the kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Kit corner
+     - Conditions
+     - Used for
+   * - SS
+     - WC
+     - 0.63 V, 100 C
+     - Setup, slews, Liberty and SPEF views
+   * - FF
+     - BC
+     - 0.77 V, 0 C
+     - Hold, Liberty and SPEF views
+   * - TT
+     - typical
+     - 0.70 V, 25 C
+     - The sign-off's clock-pin slew, power and IR drop. No view is written
+       at TT.
+
+The kit's extraction rules hold a single RC corner, so one SPEF serves both
+timing corners. ``make views`` stops if the SS and FF extractions differ in
+anything but their date line.
+
+Notes on the views:
+
+- Each timing model is written in an OpenROAD session that holds its corner
+  and mode alone, from the SDC without ``set_driving_cell`` and
+  ``set_load``. The top level times the block with its own drivers and loads,
+  which the SDC's driver and load lines only stand in for.
+- The models hold no derate, no clock uncertainty and no multicycle path,
+  and give the late clock to output only. Against the block's own derated
+  timing they are optimistic by 5 to 40 ps, depending on the check and the
+  corner (runs, hand-off views). The top level must apply its own derates and
+  keep those differences as margin.
+- The functional models have no arc on ``scan_en``, which is a constant in
+  func, nor on the 98 ``out_data`` bits that are constant 0 (slots 2 and 3,
+  and bit 14 of slots 0 and 1). The shift models carry the scan chains, with
+  ``scan_en`` left free so that the clock gates pass the clock.
+- Paths through an SRAM rest on ``fakeram_256x128.lib``, a typical view with
+  one value for every slew and load, used at SS and FF with a derate of 0.90
+  and 1.10. No port arc passes through an SRAM.
+- Both SDC files source the sign-off command's SDC library (``sdc.tcl``) for
+  ``at_mean_arrival``. It names the register nearest the mean clock arrival
+  as the reference pin of every port budget, so the budgets count from that
+  arrival and not from the clock pin. A top level that reads the SDC needs
+  that library, or the reference pin written out.
+- The block must be placed with x a multiple of 0.432 um and y a multiple of
+  2.16 um, so that its pins sit on the kit's M4 and M5 tracks.
+
+Outline, keep-out and the PLL
+-----------------------------
+
+The figures are for the block placed in ``R0`` (the abstract declares no
+symmetry), in um from the block's origin. They are read from the LEF and the
+DEF of the signed-off database. The outline is fixed since RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x
+     - y
+     - Size
+   * - Die
+     - 0 to 211.194
+     - 0 to 133.920
+     - 211.194 x 133.920, 28,283.1 um2
+   * - Core
+     - 2.160 to 209.034
+     - 2.160 to 131.760
+     - 206.874 x 129.600
+   * - Keep-out, no cells
+     - 157.302 to 209.034
+     - 88.560 to 131.760
+     - 51.732 x 43.200
+   * - Keep-out, no routing on M1 to M7
+     - 157.302 to 211.194
+     - 88.596 to 133.920
+     - 53.892 x 45.324
+   * - SRAM row (three pairs, a 16 um channel inside each pair)
+     - 2.160 to 150.532
+     - 47.760 to 131.760
+     - 148.372 x 84.000
+
+The keep-out is reserved for the sample-clock PLL. It holds no cells and no
+routing on M1 to M7, and its routing part reaches the north and east die
+edges, so no block wire lies between the keep-out and those edges. The routing
+part starts 0.036 um above the placement part, where the rail of the row below
+runs. The abstract obstructs M1 to M7 over the whole routing part. We checked
+the LEF's obstructions over it and found every layer from M1 to M7 covered and
+M8 and M9 free.
+
+The block's own M8 and M9 supply straps stop 1 um short of the keep-out. M8
+and M9 belong to the chip's grid, which may pass over the keep-out on those
+layers, with no via down to M7 or below inside it.
+
+::
+
+               x=0                                              x=150.53 x=157.30   x=211.19
+      y=133.92 +------------------------------------------------+--------+-----------------+
+               | T0e   ch   T0o | T1e   ch   T1o | C0   ch   C1 |        | keep-out (PLL)  |
+               |       SRAM row, y = 47.76 to 131.76            |        | no cells, no    |
+               |                                                |        | M1 to M7 wires  |
+               |                                                |        +-----------------+ y=88.56
+               |                                                |                          |
+      y=47.76  +------------------------------------------------+                          |
+      tile_*   |  y = 33.23 to 45.71                                  y = 61.84 to 80.36   | out_*
+      west, M4 |                                logic                                      | east, M4
+      y=0      +---------------------------------------------------------------------------+
+                           ring_*   core_clk, ring_clk, resets   scan_*
+                           south, M5, x = 99.28 to 113.39
+
+Not to scale. ``doc/images/routed.png`` shows the routed layout of the
+signed-off database.
+
+Pins
+----
+
+Every signal pin is a 0.024 um wide, 0.084 um deep shape at the die edge, and
+the pins of each edge sit at the minimum pitch of 0.096 um. Positions are the
+pins' centres along their edge (y on the west and east edges, x on the south
+edge), read from the LEF of the signed-off database. The bits of a bus are not
+in index order along the edge, and the single-bit ports of each edge sit among
+the bus pins. The north edge has no pins.
+
+Budgets are maximum delays in ps outside the block, from ``func.sdc`` and
+``shift.sdc``. Every minimum delay is 0. The budgets assume
+``BUFx4_ASAP7_75t_L`` driving every input and 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Layer
+     - Position (um)
+     - Clock
+     - func
+     - shift
+   * - ``core_clk``
+     - in
+     - 1
+     - south
+     - M5
+     - 101.676
+     -
+     - 941 ps period
+     - 10 ns period
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south
+     - M5
+     - 105.708
+     - core_clk
+     - 470
+     - 5,000
+   * - ``tile_valid``
+     - in
+     - 1
+     - west
+     - M4
+     - 35.436
+     - core_clk
+     - 423
+     - 5,000
+   * - ``tile_tag``
+     - in
+     - 1
+     - west
+     - M4
+     - 39.564
+     - core_clk
+     - 423
+     - 5,000
+   * - ``tile_data``
+     - in
+     - 128
+     - west
+     - M4
+     - 33.228 to 45.708
+     - core_clk
+     - 423
+     - 5,000
+   * - ``tile_ready``
+     - out
+     - 1
+     - west
+     - M4
+     - 45.036
+     - core_clk
+     - 423
+     - 5,000
+   * - ``out_valid``
+     - out
+     - 1
+     - east
+     - M4
+     - 76.236
+     - core_clk
+     - 376
+     - 5,000
+   * - ``out_data``
+     - out
+     - 192
+     - east
+     - M4
+     - 61.836 to 80.364
+     - core_clk
+     - 376
+     - 5,000
+   * - ``out_ready``
+     - in
+     - 1
+     - east
+     - M4
+     - 67.692
+     - core_clk
+     - 376
+     - 5,000
+   * - ``ring_clk``
+     - in
+     - 1
+     - south
+     - M5
+     - 105.612
+     -
+     - 10 ns period
+     - 10 ns period
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - south
+     - M5
+     - 105.516
+     - ring_clk
+     - 5,000
+     - 5,000
+   * - ``ring_in``
+     - in
+     - 1
+     - south
+     - M5
+     - 99.276
+     - ring_clk
+     - 5,000
+     - 5,000
+   * - ``ring_update``
+     - in
+     - 1
+     - south
+     - M5
+     - 99.372
+     - ring_clk
+     - 5,000
+     - 5,000
+   * - ``ring_shift``
+     - in
+     - 1
+     - south
+     - M5
+     - 99.468
+     - ring_clk
+     - 5,000
+     - 5,000
+   * - ``ring_out``
+     - out
+     - 1
+     - south
+     - M5
+     - 99.564
+     - ring_clk
+     - 5,000
+     - 5,000
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - M5
+     - 112.524
+     - core_clk
+     - 5,000, held at 0
+     - 5,000, held at 1
+   * - ``scan_in``
+     - in
+     - 9
+     - south
+     - M5
+     - 112.620 to 113.388, bits 0 to 8 in order
+     - bits 0 to 7 core_clk, bit 8 ring_clk
+     - 5,000, bits 0 to 7 over six core cycles
+     - 5,000
+   * - ``scan_out``
+     - out
+     - 9
+     - south
+     - M5
+     - 111.660 to 112.428
+     - bits 0 to 7 core_clk, bit 8 ring_clk
+     - 5,000, bits 0 to 7 over six core cycles
+     - 5,000
+
+Every budget counts from the mean clock arrival at the block's registers, not
+from the clock pin. A top level that works to these budgets therefore balances
+its own registers on these interfaces to that arrival, 258.2 ps after the
+``core_clk`` pin at SS and 157.6 ps at FF (see Clocks). The
+port budgets leave no path from one port to another through the block, and
+every output comes straight from a register.
+
+Supply
+------
+
+The block's supply pins are its M8 and M9 straps, which the chip's grid
+continues. The straps are 1.6 um wide with 1.6 um between VSS and VDD, at a
+pitch of 21.6 um in both directions and an offset of 2.0 um from the core's
+corner to the first VSS centre, as set in ``flow/scripts/pdn.tcl``. The
+positions below are read from the LEF of the signed-off database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - Straps
+     - Centres (um)
+     - Extent (um)
+   * - VSS
+     - M9, vertical
+     - 10
+     - x = 4.16 + 21.6 k, k = 0 to 9
+     - y = 2.151 to 131.769, but x = 176.96 and 198.56 stop at y = 87.56
+   * - VDD
+     - M9, vertical
+     - 10
+     - x = 7.36 + 21.6 k, k = 0 to 9
+     - y = 2.151 to 131.769, but x = 158.56, 180.16 and 201.76 stop at
+       y = 87.56
+   * - VSS
+     - M8, horizontal
+     - 6
+     - y = 4.16 + 21.6 k, k = 0 to 5
+     - x = 2.16 to 209.034, but y = 90.56 and 112.16 stop at x = 156.302
+   * - VDD
+     - M8, horizontal
+     - 6
+     - y = 7.36 + 21.6 k, k = 0 to 5
+     - x = 2.16 to 209.034, but y = 93.76 and 115.36 stop at x = 156.302
+
+Below M8 the block has its own grid of M1 and M2 rails, M5 and M6 straps and
+M7 straps, and M5 straps over each SRAM's M4 stripes.
+
+The static drop is held to 3% on each rail, measured from the block's supply
+pins (Specification, Power grid). The sign-off took the ten M9 straps of each
+rail as ideal supplies, so its figure holds only when the chip's grid feeds
+all of them. The power is that of the workload run, with 4 mW for each SRAM
+and all six counted as active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+     - Source
+   * - Block's own static drop
+     - 0.78% (5.46 mV)
+     - 0.80% (5.59 mV)
+     - runs/13-signoff, whole sign-off run
+   * - Worst point (um)
+     - (81.7, 64.5), at the root buffer of the ``core_clk`` register tree
+     - (76.8, 131.2), at the clock buffer of the tile 1 SRAMs
+     - runs/13-signoff, whole sign-off run
+   * - Share of the 3% left for the levels above
+     - 2.22%
+     - 2.20%
+     - 3% less the block's figure
+   * - Block power on the workload run, TT
+     - 51.7 mW, of which 39.2 mW in the SRAMs
+     -
+     - runs/13-signoff, whole sign-off run
+
+The drop is analysed at TT, so the millivolts are taken at 0.70 V.
+
+Clocks
+------
+
+``ring_clk`` is asynchronous to ``core_clk``. The block's own crossings (job
+request and acknowledge, job word, reject, busy and coefficient error) are
+bounded by the SDC to one core period without the tree's latency and have no
+hold check. The top level treats the two clocks as asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - func
+     - 941 ps (1.0625 GHz)
+     - 28 ps
+     - 8 ps
+   * - ``core_clk``
+     - shift
+     - 10 ns
+     - 28 ps
+     - 8 ps
+   * - ``ring_clk``
+     - func, shift
+     - 10 ns (100 MHz)
+     - 200 ps
+     - 8 ps
+
+The derates are 0.95 early and 1.05 late, with 0.90 and 1.10 on the SRAM's own
+delays.
+
+The insertion delays below come from the project's clock report
+(``flow/scripts/clock_report.tcl``, written to
+``build/flow/reports/final/clocks.txt`` by the final stage) on the
+signed-off database. An arrival is taken midway between the early and late rising edge,
+from the clock port to each register's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register clock pins
+     - Mean
+     - Min
+     - Max
+     - Spread
+   * - ``core_clk``
+     - SS
+     - 4,338
+     - 258.3 ps
+     - 227.6 ps
+     - 296.8 ps
+     - 69.3 ps
+   * - ``core_clk``
+     - FF
+     - 4,338
+     - 157.6 ps
+     - 141.7 ps
+     - 193.3 ps
+     - 51.7 ps
+   * - ``ring_clk``
+     - SS
+     - 230
+     - 112.6 ps
+     - 108.6 ps
+     - 115.9 ps
+     - 7.3 ps
+   * - ``ring_clk``
+     - FF
+     - 230
+     - 67.6 ps
+     - 63.9 ps
+     - 70.9 ps
+     - 7.0 ps
+
+The six SRAM clock pins lie within 24.4 ps of the ``core_clk`` mean at SS and
+19.9 ps at FF (same report).
+
+The clock report does not split out the port registers. We took the first
+register behind each port in a one-off STA query on the signed-off database,
+with the same arrival, which gave the figures below. The query is not part of
+the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Registers
+     - Arrival at SS
+     - Arrival at FF
+   * - ``tile_valid``, ``tile_tag``, ``tile_data``
+     - 261
+     - 269.5 to 296.8 ps
+     - 164.7 to 193.3 ps
+   * - ``tile_ready``
+     - 1
+     - 279.1 ps
+     - 175.4 ps
+   * - ``out_ready``
+     - 3
+     - 262.1 ps
+     - 158.4 ps
+   * - ``out_valid``, ``out_data``
+     - 79
+     - 256.4 to 262.8 ps
+     - 155.1 to 160.8 ps
+   * - ``core_rst_n``
+     - 1
+     - 254.0 ps
+     - 152.7 ps
+   * - ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_update``
+     - 220
+     - 108.6 to 115.9 ps
+     - 63.9 to 70.9 ps
+   * - ``ring_out``
+     - 1
+     - 111.1 ps
+     - 65.0 ps
+
+The sign-off's port skew is the largest distance of a port register from the
+mean. Its limit is 47.05 ps for ``core_clk`` in func and 500 ps otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Source
+   * - Port skew, ``core_clk``
+     - 38.6 ps
+     - 36.0 ps
+     - 35.7 ps
+     - runs/13-signoff, whole sign-off run (the STA query above gives the
+       same)
+   * - Port skew, ``ring_clk``
+     - 4.0 ps
+     - 3.5 ps
+     - 3.7 ps
+     - runs/13-signoff, whole sign-off run
+   * - Clock-pin slew
+     -
+     - 36.6 ps (at most 60)
+     -
+     - runs/13-signoff, whole sign-off run
+
+The tile input registers are the latest on the tree, up to 38.6 ps after the
+mean at SS. An input path from the top level therefore gains that much for
+setup and loses it for hold. The block's own hold timing includes this with
+the minimum input delay of 0. After the block's hold repair every port input
+has at least 10 ps of hold at FF, and the thinnest margin of the block is
++10.1 ps at FF (runs/13-signoff).
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. Each is sampled
+by an entry register inside the block, so each clock must run while its reset
+is low, and the top level must drive each reset from a register on its clock
+(``core_rst_n`` has a budget of 470 ps, ``ring_rst_n`` 5 ns). The resets reach
+only control state. Data registers, the tile buffers and the coefficient
+tables keep their contents. Interface, Resets gives the cycle timing and the
+outcome in every phase of the job-start handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``core_rst_n`` alone
+     - 4 ``core_clk`` cycles
+     - The running job, and every beat held in the tile port, the tile
+       buffers, the pipeline and the output queue. Sampled low at edges
+       ``k`` to ``j - 1``, it holds ``tile_ready`` and ``out_valid`` low in
+       cycles ``k + 1`` to ``j + 1``, and the first beat can be taken at
+       edge ``j + 3``.
+     - All ring state (the ring may set ``go_lost``), data registers,
+       coefficient tables
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles
+     - The segment (``ring_out`` is 0 from cycle ``k + 2``), a pending
+       request and the sticky flags. The ring neither shifts nor updates
+       while in reset.
+     - Job registers, and all core state
+
+At power-up the following order applies:
+
+1. Start both clocks.
+2. Hold ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles. Until then
+   the ring's request register holds an arbitrary value, which the core reads
+   through its synchronizer.
+3. Release ``core_rst_n`` only after that, and after at least 4 ``core_clk``
+   cycles low.
+4. Write the coefficient tables with coefficient beats before the first job.
+   The tables and the job registers are undefined until first written.
+
+Later resets of either domain may come in any order.
+
+A core reset does not reach the controller, and sample beats carry no job
+identity. The controller must therefore treat a core reset, and a go reported
+as lost (``go_lost``, bit 108 of the read-back), as the end of the segment it
+was sending. It stops offering that segment's beats and writes the next go
+only after that. Otherwise the next job takes the left-over beats as its own.
+The top level must let the controller know of every core reset of the block.
+
+Flow control and latency
+------------------------
+
+- ``out_ready`` must not depend on ``out_valid``. The compositor raises it
+  whenever it has space. With ``out_ready`` low no stage advances, so a
+  compositor that waits for ``out_valid`` hangs the block.
+- ``out_ready`` is registered at the port and enables every stage at the
+  next edge. The beat in flight when it falls lands in the two-entry output
+  queue, which never holds more than two beats. A beat leaves only at an edge
+  with ``out_ready`` high, so the compositor needs no skid buffer of its own.
+- ``tile_ready`` comes from a register and does not depend on
+  ``tile_valid``.
+
+For the compositor's time-base markers, point ``k`` of a job is in slot ``k
+mod 2`` of beat ``floor(k / 2)``, and the beats of a job leave in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Latency, point in P0 to its output beat
+     - 9 ``core_clk`` cycles (limit 14)
+     - Bench run ``latency``, runs/13-signoff whole sign-off run
+   * - Last sample beat taken at edge ``a`` to the first point's beat,
+       segment of at most 512 beats, job started, prefetch queue empty,
+       ``out_ready`` high
+     - presented from edge ``a + 14`` (front delay of 5 plus the 9)
+     - Interface, Throughput and latency, with the bench figure of runs/13-signoff
+   * - Sustained rate
+     - 100% of one point per lane per cycle
+     - Bench run ``workload``, runs/13-signoff whole sign-off run
+   * - Rate with ``out_ready`` low in 25% of cycles
+     - 99.938% of three quarters, bit-exact
+     - Bench run ``stalls``, runs/13-signoff whole sign-off run
+
+A segment longer than 512 beats waits for its first 512 beats before its first
+points (Interface, Throughput and latency). Each cycle with ``out_ready`` low
+inside that window holds every stage for one edge, and so delays the beat by a
+cycle.
+
+Scan
+----
+
+Every flip-flop is on one of nine chains, each with its own ``scan_in`` and
+``scan_out`` port. The chains never mix clocks and are stitched in placement
+order. The scan flip-flops have only a QN output, so a chain of odd length
+inverts its data from ``scan_in`` to ``scan_out``. The lengths come from the
+scan-swap report of the signed-off database
+(``build/flow/reports/scan_chains.txt``). The 4,568 flip-flops in all are
+those that the project's scan shift check moved a pattern through on the
+final netlist (runs/13-signoff).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Data at ``scan_out``
+   * - 0, 1, 2, 4, 5, 6
+     - ``core_clk``
+     - 542
+     - as shifted in
+   * - 3, 7
+     - ``core_clk``
+     - 543
+     - inverted
+   * - 8
+     - ``ring_clk``
+     - 230
+     - as shifted in
+
+In shift both clocks run at 100 MHz, ``scan_en`` is 1 and the clock gates are
+held open. ``scan_en`` is timed against ``core_clk`` alone, with 5 ns of the
+10 ns period, and this covers the change from shift to capture and back. The
+top level must therefore change it at most 5 ns after a ``core_clk`` edge,
+with both clocks at the shift rate, so that it has settled at every SE pin by
+the next edge. It is never timed at 941 ps. With ``scan_en`` at 0 the scan
+inputs have no effect and ``scan_out`` is undefined.
+
+The top level may connect each chain to its own scan pins or join chains of
+the same clock end to end. Chain 8 should join a ``core_clk`` chain only
+through a lock-up latch, because the two trees differ by about 146 ps at SS
+(clock report above). An odd count of inverting chains in a joined chain
+inverts its data.
+
+Known limits
+------------
+
+- Nothing stands in ``signoff/pending``. The block's thinnest timing
+  margins are +56.9 ps of setup at SS, on the tile port's ``read_pair``
+  cone, and +10.1 ps of hold at FF (runs/13-signoff). The hold margin is the
+  repair's own 10 ps; flat chip-level timing has read hold inside a block 4 to
+  6 ps lower than the block alone, which that margin covers.
+- The SRAM has a typical-only view. Every SRAM path in the sign-off's slack
+  is an estimate, as are the SRAMs' 4 mW each and with them the power and the
+  IR drop. The SRAMs have no layout, so the sign-off's DRC and LVS took them
+  as their LEF pins.
+- The timing models are optimistic against the block's own derated timing by
+  5 to 40 ps (Instance, views and corners).
+- DRC found no violation in the rules it judges, but reported 30,075 markers
+  in 16 rules that stock blocks break too, and did not judge them. The deck
+  ran on 62 of the die's 308 windows. The markers are via rules
+  ``V7.M8.AUX.2``, ``V4.M5.AUX.2``, ``V6.M7.AUX.2``, ``V2.M3.AUX.2`` and
+  ``V5.M6.AUX.2`` (24,757), metal spacing on M1, M4 and M5 (2,914),
+  ``LIG.S.4-5`` (1,818), ``V1.S.4`` (361), ``LIG.LISD.S.7`` (176), ``V0.S.1``
+  (47) and ``GATE.ACTIVE.S.4`` (2), all in runs/13-signoff. A chip-level run
+  of the kit's deck will show them.
+- The kit has no antenna rules and no LVS deck. The sign-off traced the
+  GDS's metal and vias to the cells' pins and extracted no device.
+- One RC corner serves SS and FF.
+- The multicycle paths on the scan ports in func are not proved by the
+  sign-off. Our reason is in Specification, Port budgets, and every bench run
+  toggles ``scan_in`` with ``scan_en`` at 0.
+- The sign-off compared the netlist with the RTL only at ``scan_en`` = 0, and
+  not at ``scan_out``. Shift is shown by the project's own scan shift check.
+- Power and IR come from an activity run without cell delays, so glitch
+  power is left out.
+
+What was read and what was not
+------------------------------
+
+We read the LEF of the signed-off database with its pins and obstructions, the
+DEF's blockages and macro placements, the arcs of the Liberty views, the
+clock report and scan-swap report, both SDC files, the power grid and
+floorplan scripts, the locked limits, ``signoff/pending``, and the report of
+the whole sign-off run. The project's view checks (``make check-views``) read
+the abstract against the pin plan, route every pin from a test top level,
+load each Liberty file in OpenSTA and Yosys and compare its arcs with the
+final netlist's own timing (runs, hand-off views). The port-register arrivals
+come from the one-off STA query named under Clocks. We did not open the GDS in
+a viewer beyond the layout picture, and did not time the block inside a real
+top level.
