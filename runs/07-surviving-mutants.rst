@@ -138,8 +138,20 @@ The proof tasks took 45 minutes (mutant 3, 40 steps) and 17 minutes (mutant
    PASS points_pending_reach: sby FAIL as expected
      failed assertion ... survivors_check.sv:153 step 5
 
-The whole script, with all six tasks in one run, was not run after the last
-change of depth. ``make survivors`` does that, in about an hour.
+``make survivors`` then ran the whole script, all six tasks, from the project
+root. Its first run found no edited RTL in any task, because the make rule
+passes a relative work folder that the script handed on to sby as it was; the
+script now makes it absolute. The second run took 40 minutes, four solvers at
+a time::
+
+   PASS read_limit: sby PASS as expected
+     Elapsed clock time [H:MM:SS (secs)]: 0:39:04 (2344)
+   PASS points_pending: sby PASS as expected
+     Elapsed clock time [H:MM:SS (secs)]: 0:14:20 (860)
+   PASS read_limit_bad: sby FAIL as expected (step 19)
+   PASS points_pending_bad: sby FAIL as expected (step 29)
+   PASS read_limit_reach: sby FAIL as expected (step 27)
+   PASS points_pending_reach: sby FAIL as expected (step 5)
 
 .. list-table::
    :header-rows: 1
