@@ -10,7 +10,7 @@ SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
 XPROP_NETLISTS ?= build/flow/synth.v $(FINAL_NETLIST)
 SLVT_DB ?= $(FINAL_DB)
 KEEP_OUT_DB ?= $(FINAL_DB)
-OWN_MAKE := $(MAKE) --no-print-directory $(addprefix -f ,$(MAKEFILE_LIST))
+OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 comma := ,
 
 # Runs a check with its log in $(2) and shows its verdict line; no verdict or a tool error fails.

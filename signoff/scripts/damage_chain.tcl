@@ -1,11 +1,20 @@
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
+# The next flip-flop on a chain, through the port buffer or hold buffers that may stand before its SI pin.
 proc scan_load {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+  set start [$net getName]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} break
+    set net [[$buffer findITerm Y] getNet]
   }
-  error "no SI pin on [$net getName]"
+  error "no SI pin behind $start"
 }
 
 # The second and third flip-flops of chain 3.
