@@ -701,7 +701,7 @@ mod 2`` of beat ``floor(k / 2)``, and the beats of a job leave in order.
      - 100% of one point per lane per cycle
      - Bench run ``workload``, runs/13-signoff whole sign-off run
    * - Rate with ``out_ready`` low in 25% of cycles
-     - 99.938% of three quarters, bit-exact
+     - 100.063% of three quarters, bit-exact
      - Bench run ``stalls``, runs/13-signoff whole sign-off run
 
 A segment longer than 512 beats waits for its first 512 beats before its first

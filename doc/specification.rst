@@ -797,12 +797,13 @@ Planned size
 ~~~~~~~~~~~~
 
 The plan put the block at about 46,000 placed cells. We now plan on about
-40,000: 39,055 cells from synthesis at ``LANES`` = 2 and 39,817 placed and
-routed cells without taps, fill and decap in the second routed run (runs,
-first full pass). The plan figure assumed about 4,000 hold buffers on the SRAM
-inputs at FF. Hold repair added 2,071 buffers in that run (1,361 after the
-clock tree and 710 at global route), and the tree, tie cells and slew repair
-about 380 more, so the count rose from 37,366 at placement to 39,817.
+40,000: 39,055 cells from synthesis at ``LANES`` = 2 and 39,886 placed and
+routed cells without taps, fill and decap in the signed-off database (runs,
+sign-off of the rebuilt block). The plan figure assumed about 4,000 hold
+buffers on the SRAM inputs at FF. Hold repair added 2,140 buffers in all
+(1,361 after the clock tree, 710 at global route and 69 on the routed
+database), of which 4 drive an SRAM input, and the tree, tie cells and slew
+repair about 380 more, so the count rose from 37,366 at placement to 39,886.
 ``LANES`` = 3 would place about 54,000 cells and needs a seventh SRAM, which
 the six-SRAM floorplan does not hold. The function is neither cut nor padded
 to reach a count, and the outline and the 54% utilization follow from the

@@ -247,3 +247,16 @@ Open
 - ``ring_clk`` against the pin plan, as above.
 - The models carry no derate and no early clock to output. The differences
   above are margin that the top must hold until the models carry them.
+
+Signed-off database
+-------------------
+
+The committed views come from the rebuilt database with both hold repair
+rounds, and ``make check-views`` passed on the views of the signed-off run
+(13-signoff): the LEF against the pin plan, all 352 pins routed from the
+test top, the four Liberty files loaded without a warning, and the arcs of
+every mode and corner within 2 ps of the database without derates. Each of
+the five damaged copies was rejected. The LEF check now takes ``ring_clk``
+in the clock window beside ``core_clk``, where the floorplan places it and
+the specification's pin plan now puts it.
+

@@ -126,9 +126,39 @@ are for routed runs only. Area is standard-cell area without taps, in um2.
      - +1.76
      - 0
      - 0
+     - 39,881
+     - 5,376
+     - 10-hold
+   * - Second hold round by the flow's repair (3 buffers)
+     - GDS
+     - +56.9
+     - 0
+     - +1.8 (flow)
+     - 0
+     - 0
      - 39,884
      - 5,376
      - 10-hold
+   * - Preview rebuild with two hold rounds, whole sign-off run recorded
+     - GDS
+     - +56.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 39,886
+     - 5,376
+     - 13-signoff
+   * - Sign-off from a clean clone, release 1.0
+     - GDS
+     - +56.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 39,886
+     - 5,376
+     - 13-signoff
 
 Records of checks that are not flow runs: 07-surviving-mutants (bounded
 proofs that mutants 3 and 102 change nothing that the lanes receive),
