@@ -63,3 +63,42 @@ Attempts
 4. The second round now puts one buffer (BUFx2) at the pin of each endpoint
    still under the margin, timed from the extraction, and only where setup
    at SS has three times the margin to give.
+
+Outcome
+-------
+
+With the buffers at the pins, the second round found 4 endpoints under the
+margin (all from registers, among them ``job_sync.core_rst`` at +1.8 ps),
+added 5 buffers (on three data inputs, an SRAM input and a scan input), and
+routed with no violation. The flow read hold at FF at
++10.0 ps after it, and the sign-off +10.1 ps in both modes, with +20.7 ps at
+SS (13-signoff). The two rounds together added 69 buffers and cost 0.1 ps of
+setup (+57.0 to +56.9 ps at SS); each round's detailed routing works the
+whole block again and takes about 20 minutes on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Hold WNS at FF, flow (ps)
+     - Hold WNS at FF, sign-off (ps)
+     - Buffers added
+   * - Routed, before repair
+     - -0.6
+     - +0.34 (second routed run)
+     - 
+   * - After round 1
+     - +1.8
+     - +1.76
+     - 64
+   * - After round 2
+     - +10.0
+     - +10.1
+     - 5
+
+Over the whole flow the final database holds 2,140 hold buffers: 1,361 from
+the clock-tree stage, 710 from global route and 69 from the two rounds. By
+what they drive, 991 feed a scan input (the stitches between neighbouring
+flip-flops), 111 a flip-flop's data input, 4 an SRAM input and 1,034 logic
+ahead of a register; 58 of the 78 endpoints that the first round repaired
+started at a port.
