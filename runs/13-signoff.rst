@@ -126,3 +126,33 @@ The SE pin slews and the unbuffered ports of the first full pass are gone:
 no pin is over its slew or capacitance limit at any corner (worst slew 276 ps
 at SS against 320, on ``_69493_/A2``; worst load 13.1 fF against 23.0), and
 every switching port meets a buffer.
+
+Pending and record
+------------------
+
+The two rows of signoff/pending (136 SE pins over their slew limit and 8
+unbuffered ports, both from the first full pass) matched nothing since the
+second routed run, whose sign-off failed on them with ``nothing fails under
+the pending row``. They were removed, and signoff/pending is empty. The record
+was written by ``signoff run --record`` on the preview rebuild's final
+database, whose md5 equals that of this run, and committed as
+runs/signoff.csv; this run's record check passed 19 of 19 figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First full pass
+     - This run
+   * - SE pins over 320 ps at SS
+     - 136 (worst 486 ps)
+     - 0 (worst pin 276 ps)
+   * - Ports without a buffer
+     - 8
+     - 0
+   * - Setup slack at SS
+     - +100.0 ps
+     - +56.9 ps
+   * - Hold slack at FF
+     - +4.4 ps
+     - +10.1 ps
