@@ -146,7 +146,7 @@ runs/signoff.csv; this run's record check passed 19 of 19 figures.
      - This run
    * - SE pins over 320 ps at SS
      - 136 (worst 486 ps)
-     - 0 (worst pin 276 ps)
+     - 0 (worst slew of any pin 276 ps)
    * - Ports without a buffer
      - 8
      - 0
