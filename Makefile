@@ -8,10 +8,16 @@ FLOW := build/flow
 RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/scripts/settings.tcl
 CONSTRAINTS := flow/constraints/func.sdc flow/constraints/shift.sdc
-OPENROAD := THREADS=$(THREADS) openroad -no_init -exit
+TOOLS := flow/tools.mk
+include $(TOOLS)
 
 # Runs a tool with its log under $(FLOW)/logs and shows the log's end when it fails.
 logged = mkdir -p $(FLOW)/logs && $(1) > $(FLOW)/logs/$(2).log 2>&1 || { tail -n 40 $(FLOW)/logs/$(2).log; exit 1; }
+
+# Writes a stage's digests to $(FLOW)/reports/STAGE/md5.txt: the md5 of the file and, for a database, that of
+# its DEF and guides, which is what two builds are compared by.
+digest = mkdir -p $(FLOW)/reports/$(2) && \
+  $(call logged,DIGEST_DB=$(1) DIGEST_REPORT=$(FLOW)/reports/$(2)/md5.txt $(OPENROAD) flow/scripts/digest.tcl,digest_$(2))
 
 .PHONY: synth floorplan pdn scan_swap place report check_floorplan check_floorplan_fails early FORCE
 
@@ -23,7 +29,7 @@ place: $(FLOW)/place.odb
 report: $(FLOW)/reports/report_func/summary.txt $(FLOW)/reports/report_shift/summary.txt
 
 $(FLOW)/synth.inputs: $(RTL) flow/scripts/synth.tcl $(SETTINGS) FORCE
-$(FLOW)/floorplan.inputs: $(FLOW)/synth.inputs flow/scripts/floorplan.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+$(FLOW)/floorplan.inputs: $(FLOW)/synth.inputs flow/scripts/floorplan.tcl $(SETTINGS) $(CONSTRAINTS) $(TOOLS) FORCE
 $(FLOW)/pdn.inputs: $(FLOW)/floorplan.inputs flow/scripts/pdn.tcl FORCE
 $(FLOW)/scan_swap.inputs: $(FLOW)/pdn.inputs flow/scripts/scan_swap.tcl FORCE
 $(FLOW)/place.inputs: $(FLOW)/scan_swap.inputs flow/scripts/place.tcl FORCE
@@ -36,18 +42,23 @@ $(FLOW)/%.inputs:
 
 $(FLOW)/synth.v: $(FLOW)/synth.inputs
 	$(call logged,RTL_FILES="$(RTL)" yosys -c flow/scripts/synth.tcl,synth)
+	mkdir -p $(FLOW)/reports/synth && md5sum $@ > $(FLOW)/reports/synth/md5.txt
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs | $(FLOW)/synth.v
 	$(call logged,$(OPENROAD) flow/scripts/floorplan.tcl,floorplan)
+	$(call digest,$@,floorplan)
 
 $(FLOW)/pdn.odb: $(FLOW)/pdn.inputs | $(FLOW)/floorplan.odb
 	$(call logged,$(OPENROAD) flow/scripts/pdn.tcl,pdn)
+	$(call digest,$@,pdn)
 
 $(FLOW)/scan_swap.odb: $(FLOW)/scan_swap.inputs | $(FLOW)/pdn.odb
 	$(call logged,$(OPENROAD) flow/scripts/scan_swap.tcl,scan_swap)
+	$(call digest,$@,scan_swap)
 
 $(FLOW)/place.odb: $(FLOW)/place.inputs | $(FLOW)/scan_swap.odb
 	$(call logged,$(OPENROAD) flow/scripts/place.tcl,place)
+	$(call digest,$@,place)
 
 $(FLOW)/reports/report_%/summary.txt: $(FLOW)/report.inputs | $(FLOW)/place.odb
 	$(call logged,MODE=$* $(OPENROAD) flow/scripts/report.tcl,report_$*)

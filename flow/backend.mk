@@ -21,24 +21,33 @@ $(FLOW)/final.inputs: $(FLOW)/hold_eco.inputs flow/scripts/final.tcl flow/script
 
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs | $(FLOW)/place.odb
 	$(call logged,$(OPENROAD) flow/scripts/cts.tcl,cts)
+	$(call digest,$@,cts)
 
 $(FLOW)/global_route.odb: $(FLOW)/global_route.inputs | $(FLOW)/cts.odb
 	$(call logged,$(OPENROAD) flow/scripts/global_route.tcl,global_route)
+	$(call digest,$@,global_route)
 
 # Detailed routing repeats exactly only at one thread count, which the log records.
 $(FLOW)/route.odb: $(FLOW)/route.inputs | $(FLOW)/global_route.odb
-	$(call logged,THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/detailed_route.tcl,detailed_route)
+	$(call logged,$(BASELINE_MATHS) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/detailed_route.tcl,detailed_route)
+	$(call digest,$@,detailed_route)
 
 # Hold is repaired in two rounds, the first on parasitics extracted from the routed database in a session
 # of its own, the second on those of the first round's result.
 $(FLOW)/hold_eco.odb: $(FLOW)/hold_eco.inputs | $(FLOW)/route.odb
 	$(call logged,DATABASE=$(FLOW)/route.odb SPEF=$(FLOW)/route.spef $(OPENROAD) flow/scripts/extract.tcl,route_extract)
 	$(call logged,ROUND=1 INPUT_DB=$(FLOW)/route.odb INPUT_SPEF=$(FLOW)/route.spef OUTPUT_DB=$(FLOW)/hold_eco_1.odb \
-	  THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/hold_eco.tcl,hold_eco_1)
+	  $(BASELINE_MATHS) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/hold_eco.tcl,hold_eco_1)
+	$(call digest,$(FLOW)/hold_eco_1.odb,hold_eco_1)
 	$(call logged,ROUND=2 INPUT_DB=$(FLOW)/hold_eco_1.odb INPUT_SPEF=$(FLOW)/hold_eco_1.spef OUTPUT_DB=$@ \
-	  THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/hold_eco.tcl,hold_eco_2)
+	  $(BASELINE_MATHS) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/hold_eco.tcl,hold_eco_2)
+	$(call digest,$@,hold_eco_2)
 
 $(FLOW)/final.odb: $(FLOW)/final.inputs | $(FLOW)/hold_eco.odb
 	$(call logged,$(OPENROAD) flow/scripts/final.tcl,final)
+	$(call digest,$@,final)
+	cd $(FLOW) && md5sum final.def final.v final_power.v final.gds >> reports/final/md5.txt
+	cd $(FLOW) && for spef in final_ss.spef final_ff.spef; do \
+	  echo "$$(grep -v '^\*DATE ' $$spef | md5sum | cut -d' ' -f1)  $$spef without its date line"; done >> reports/final/md5.txt
 
 include flow/views.mk

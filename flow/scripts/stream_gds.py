@@ -36,5 +36,9 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-result.write(out_file)
+# The GDS header carries the time of writing unless it is left out, and then two builds of one database
+# differ in their bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 print(f"wrote {out_file}: {sum(1 for _ in result.each_cell())} cells, top {design}")
