@@ -32,6 +32,41 @@ proc report_clocks {stage} {
       }
     }
   }
+
+  # PORT REGISTERS
+  # The first register behind each input and ahead of each output, with the same arrival as above.
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    dict set registers [get_full_name [$pin instance]] [get_full_name $pin]
+  }
+  foreach group {{tile_valid tile_tag tile_data[*]} tile_ready out_ready {out_valid out_data[*]} core_rst_n
+    {ring_rst_n ring_in ring_shift ring_update} ring_out} {
+    set ports [get_ports $group]
+    set clock_pins {}
+    foreach port $ports {
+      if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only -flat]
+      } else {
+        set pins [get_fanin -to $port -startpoints_only -flat]
+      }
+      foreach pin $pins {
+        if {[$pin is_top_level_port]} continue
+        set instance [get_full_name [$pin instance]]
+        if {[dict exists $registers $instance]} { dict set clock_pins [dict get $registers $instance] 1 }
+      }
+    }
+    if {![dict size $clock_pins]} { error "no register behind the ports $group" }
+    set count [dict size $clock_pins]
+    set line [format "ports %s: %d register%s" [join $group] $count [expr {$count == 1 ? "" : "s"}]]
+    foreach corner {ss ff} {
+      set times [lmap pin [dict keys $clock_pins] { clock_arrival $pin $corner }]
+      set earliest [tcl::mathfunc::min {*}$times]
+      set latest [tcl::mathfunc::max {*}$times]
+      append line [expr {$latest - $earliest < 0.05 ? [format ", %s %.1f ps" $corner $earliest] \
+        : [format ", %s %.1f to %.1f ps" $corner $earliest $latest]}]
+    }
+    puts $channel $line
+  }
   close $channel
   foreach corner {ss ff} {
     report_clock_skew -setup -scenes $corner -digits 1 >> $dir/clocks.txt
