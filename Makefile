@@ -106,7 +106,7 @@ ci:
 # SIGN-OFF
 # The whole run of the sign-off command on the final layout, then the project's own scripts on the final netlist.
 .PHONY: signoff
-signoff: final views
+signoff: final views digests
 	@status=0; \
 	signoff run signoff/maggiore.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FLOW)/final.v || status=1; \

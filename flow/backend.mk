@@ -51,3 +51,15 @@ $(FLOW)/final.odb: $(FLOW)/final.inputs | $(FLOW)/hold_eco.odb
 	  echo "$$(grep -v '^\*DATE ' $$spef | md5sum | cut -d' ' -f1)  $$spef without its date line"; done >> reports/final/md5.txt
 
 include flow/views.mk
+
+# STAGE DIGESTS
+# One file of every stage's digests in flow order, for comparing two builds with diff.
+STAGES := synth floorplan pdn scan_swap place cts global_route detailed_route hold_eco_1 hold_eco_2 final
+
+.PHONY: digests
+digests: $(FLOW)/final.odb
+	@for stage in $(STAGES); do \
+	  test -f $(FLOW)/reports/$$stage/md5.txt || { echo "no digest of the $$stage stage"; exit 1; }; \
+	  sed "s/^/$$stage: /" $(FLOW)/reports/$$stage/md5.txt; \
+	done > $(FLOW)/reports/digests.txt
+	@cat $(FLOW)/reports/digests.txt
