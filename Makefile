@@ -3,7 +3,6 @@
 # IMPLEMENTATION FLOW
 # Each stage reruns when the content of its inputs changes: a stage's .inputs file holds a hash of its
 # scripts, constraints, sources and the previous stage's .inputs, and is rewritten only when that hash moves.
-THREADS ?= 4
 FLOW := build/flow
 RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/scripts/settings.tcl

@@ -1,7 +1,5 @@
 # BACK END
 # Clock tree, routing, final database and hand-off views, in the stages and with the hashes of the Makefile.
-# Detailed routing runs at eight threads, pinned so that a rebuild repeats it exactly.
-ROUTE_THREADS ?= 8
 VIEWS := build/views
 DESIGN := maggiore
 
@@ -24,23 +22,24 @@ $(FLOW)/cts.odb: $(FLOW)/cts.inputs | $(FLOW)/place.odb
 	$(call digest,$@,cts)
 
 $(FLOW)/global_route.odb: $(FLOW)/global_route.inputs | $(FLOW)/cts.odb
-	$(call logged,$(OPENROAD) flow/scripts/global_route.tcl,global_route)
+	$(call logged,THREADS=$(REPAIR_THREADS) openroad -no_init -exit flow/scripts/global_route.tcl,global_route)
 	$(call digest,$@,global_route)
 
 # Detailed routing repeats exactly only at one thread count, which the log records.
 $(FLOW)/route.odb: $(FLOW)/route.inputs | $(FLOW)/global_route.odb
-	$(call logged,$(BASELINE_MATHS) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/detailed_route.tcl,detailed_route)
+	$(call logged,THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/detailed_route.tcl,detailed_route)
 	$(call digest,$@,detailed_route)
 
 # Hold is repaired in two rounds, the first on parasitics extracted from the routed database in a session
 # of its own, the second on those of the first round's result.
 $(FLOW)/hold_eco.odb: $(FLOW)/hold_eco.inputs | $(FLOW)/route.odb
-	$(call logged,DATABASE=$(FLOW)/route.odb SPEF=$(FLOW)/route.spef $(OPENROAD) flow/scripts/extract.tcl,route_extract)
+	$(call logged,DATABASE=$(FLOW)/route.odb SPEF=$(FLOW)/route.spef THREADS=$(REPAIR_THREADS) openroad -no_init -exit \
+	  flow/scripts/extract.tcl,route_extract)
 	$(call logged,ROUND=1 INPUT_DB=$(FLOW)/route.odb INPUT_SPEF=$(FLOW)/route.spef OUTPUT_DB=$(FLOW)/hold_eco_1.odb \
-	  $(BASELINE_MATHS) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/hold_eco.tcl,hold_eco_1)
+	  THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/hold_eco.tcl,hold_eco_1)
 	$(call digest,$(FLOW)/hold_eco_1.odb,hold_eco_1)
 	$(call logged,ROUND=2 INPUT_DB=$(FLOW)/hold_eco_1.odb INPUT_SPEF=$(FLOW)/hold_eco_1.spef OUTPUT_DB=$@ \
-	  $(BASELINE_MATHS) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/hold_eco.tcl,hold_eco_2)
+	  THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/hold_eco.tcl,hold_eco_2)
 	$(call digest,$@,hold_eco_2)
 
 $(FLOW)/final.odb: $(FLOW)/final.inputs | $(FLOW)/hold_eco.odb
