@@ -191,13 +191,17 @@ read_db $database
 read_spef $::env(FINAL_SPEF)
 set ::clock_tree_built 1
 
-# write_timing_model counts the clock port's driving cell into every arc, and it adds the top's load to an
-# output arrival that already holds set_load. The mode's constraints are therefore read without either, and
-# the top level gives its own drivers and loads.
+# CONSTRAINTS
+# The top level gives its own drivers, loads and port delays. set_driving_cell would count the driver into
+# every arc, and set_load would count the top's load twice. Multicycle paths stay with the top as well, so
+# that a setup time is the period less the slack.
 set channel [open flow/constraints/$mode.sdc]
 set text [read $channel]
 close $channel
-set text [regsub -all -line {^(set_driving_cell|set_load) .*$} $text ""]
+foreach pattern {{^set_driving_cell .*$} {^set_load .*$} {^set_input_delay .*$} {^set_output_delay .*$}
+  {^set_multicycle_path .*$}} {
+  set text [regsub -all -line $pattern $text ""]
+}
 
 # OpenSTA passes no edge through a clock gate whose test enable is held at 1, which would leave the gated
 # registers, and with them most of the scan chains, out of the shift model. scan_en is left free there
@@ -210,30 +214,119 @@ set channel [open $sdc w]
 puts -nonewline $channel $text
 close $channel
 read_constraints $sdc
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
 
+# Every arc is characterized with this transition at the clock ports.
+set clock_transition 20
+set_input_transition $clock_transition [get_ports {core_clk ring_clk}]
+
+# SKELETON
+# write_timing_model sets the derates aside, so only its pins, capacitances and clock tree paths are kept.
 set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
-set model $views_report_dir/$library.model.lib
-write_timing_model -library_name $library -cell_name $design $model
+set skeleton $views_report_dir/$library.model.lib
+write_timing_model -library_name $library -cell_name $design $skeleton
 report_checks -path_delay min_max -group_path_count 5 -format end > $views_report_dir/${library}_checks.txt
 
-# SUPPLY PINS
-# The model gives VDD and VSS as signal inputs. They become supply pins, so that a top netlist without
-# supply connections links, and the header line is added.
-set channel [open $model]
+# The model's own output pin capacitance is added to the top's load, so each output is characterized with
+# the top's load less that capacitance.
+set channel [open $skeleton]
 set text [read $channel]
 close $channel
-if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} { error "$model has no nominal voltage" }
-set supplies [list $power_net primary_power $voltage $ground_net primary_ground 0.0]
-set voltage_maps ""
-foreach {net type level} $supplies {
-  append voltage_maps "  voltage_map ($net, $level);\n"
-  set pattern "    pin\\(\"$net\"\\) \\{\n      direction : input;\n      capacitance : \[0-9.\]+;\n    \\}"
-  set replacement "    pg_pin(\"$net\") {\n      voltage_name : $net;\n      pg_type : $type;\n    }"
-  if {![regsub $pattern $text $replacement text]} { error "$model has no pin $net to turn into a supply pin" }
+set own_load [dict create]
+foreach {- name capacitance} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : ([0-9.]+);} $text] {
+  dict set own_load $name $capacitance
 }
-if {![regsub {\n  nom_process} $text "\n$voltage_maps\n  nom_process" text]} { error "$model has no nom_process" }
-set channel [open $views_dir/$library.lib w]
-puts $channel "/* $header */"
-puts -nonewline $channel $text
+
+# CHARACTERIZATION
+# With the derates of the mode on, each input bit is timed from its clock's edge at the port and each output
+# bit to it, at every index point: setup time is the period less the setup slack, hold time the negative
+# hold slack, and clock to output the data arrival.
+set slews {5 10 15 20 30 40 60 80}
+set loads {1 2 3 5 10 15 20 30}
+set clocks [dict create core_clk {tile_valid tile_tag tile_data[*] out_ready core_rst_n tile_ready out_valid out_data[*]
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} \
+  ring_clk {ring_in ring_shift ring_update ring_rst_n ring_out scan_in[8] scan_out[8]}]
+if {$mode eq "shift"} {
+  dict lappend clocks ring_clk scan_en
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {core_clk ring_clk}} { lappend data_inputs $port }
+}
+
+set rows {}
+foreach slew $slews load $loads {
+  set_input_transition $slew $data_inputs
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {![dict exists $own_load $name]} { error "$skeleton has no capacitance for output $name" }
+    set_load [expr {max(0.0, $load - [dict get $own_load $name])}] $port
+  }
+  # OpenSTA keeps the parasitics that it reduced at the load of its first timing, which moved clock to output
+  # by up to 2.5 ps at other loads. The SPEF is read again at each point, so that every load is timed afresh.
+  read_spef $::env(FINAL_SPEF)
+  dict for {clock names} $clocks {
+    set period [sta::time_ui_sta [get_property [get_clocks $clock] period]]
+
+    # A port of both clocks is timed from one at a time, since a crossing's exception would otherwise
+    # bound its paths to the other clock's registers.
+    foreach port [get_ports $names] {
+      if {[get_property $port direction] eq "input"} {
+        set_input_delay 0 -clock $clock $port
+      } else {
+        set_output_delay 0 -clock $clock $port
+      }
+    }
+    foreach port [get_ports $names] {
+      set name [get_full_name $port]
+      set input [expr {[get_property $port direction] eq "input"}]
+      foreach transition {rise fall} {
+        foreach delay {max min} {
+          if {$input} {
+            set ends [find_timing_paths -${transition}_from $port -to [get_clocks $clock] -path_delay $delay -group_path_count 1]
+          } else {
+            set ends [find_timing_paths -from [get_clocks $clock] -${transition}_to $port -path_delay $delay -group_path_count 1]
+          }
+          if {![llength $ends]} continue
+          set end [lindex $ends 0]
+          if {$input} {
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            set value [expr {$delay eq "max" ? $period - [$end slack] : -[$end slack]}]
+            set index $slew
+            set port_slew ""
+          } else {
+            set check [expr {$delay eq "max" ? "output_max" : "output_min"}]
+            set value [$end data_arrival_time]
+            set index $load
+            set port_slew [get_property $port slew_${delay}_$transition]
+          }
+          lappend rows [join [list $name $clock $check $transition $index \
+            [format %.4f [sta::time_sta_ui $value]] $port_slew] \t]
+        }
+      }
+    }
+  }
+}
+
+# CLOCK TREE PATHS
+# The insertion delay with the derates on, indexed by the clock ports' transition.
+tee -variable latencies {report_clock_latency -include_internal_latency -digits 4}
+set section ""
+foreach line [split $latencies \n] {
+  if {[regexp {^Clock (\S+)$} $line -> clock]} continue
+  if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} { set section $from$to; continue }
+  if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late] && $section in {riserise fallfall}} {
+    set transition [expr {$section eq "riserise" ? "rise" : "fall"}]
+    lappend rows [join [list $clock $clock tree_min $transition $clock_transition $early ""] \t]
+    lappend rows [join [list $clock $clock tree_max $transition $clock_transition $late ""] \t]
+  }
+}
+
+set table $views_report_dir/$library.arcs.tsv
+set channel [open $table w]
+puts $channel [join {port clock check transition index ps slew} \t]
+puts $channel [join $rows \n]
 close $channel
-puts "model: $views_dir/$library.lib"
+puts "arcs: [llength $rows] rows in $table, clock ports at $clock_transition ps"

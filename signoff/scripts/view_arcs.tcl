@@ -8,8 +8,15 @@ set table $::env(TABLE)
 # The block either as the top level sees it, one cell of the timing model in a wrapper, or as it was built,
 # the final netlist with its parasitics on the kit's cells.
 if {$side eq "model"} {
+  # The top reads the late model with -max and the early one with -min. A single file stands for both.
   set model $::env(MODEL)
-  read_liberty $model
+  set early_model $::env(MODEL_EARLY)
+  if {$early_model eq $model} {
+    read_liberty $model
+  } else {
+    read_liberty -max $model
+    read_liberty -min $early_model
+  }
   set channel [open $model]
   set text [read $channel]
   close $channel
@@ -45,23 +52,26 @@ if {$side eq "model"} {
 }
 
 # CONSTRAINTS
-# The hand-off constraints of the mode without drivers, port delays, multicycle paths and uncertainty, which
-# the model leaves to the top level. Every port is then timed from or to its clock's edge at the port, so
-# that the slack gives the arc: a setup time is the period less the slack, a hold time the negative slack.
+# The hand-off constraints of the mode without drivers, loads, port delays, multicycle paths and uncertainty,
+# which the model leaves to the top level. Every port is then timed from or to its clock's edge at the port,
+# so that the slack gives the arc: a setup time is the period less the slack, a hold time the negative slack.
+# The file's load goes too: OpenSTA keeps the parasitics that it reduced at the load of its first timing, and
+# kept the 10 fF under a later, smaller set_load.
 set channel [open $::env(SDC)]
 set text [read $channel]
 close $channel
-foreach pattern {{^set_driving_cell .*$} {^set_input_delay .*$} {^set_output_delay .*$} {^set_multicycle_path .*$}} {
+foreach pattern {{^set_driving_cell .*$} {^set_load .*$} {^set_input_delay .*$} {^set_output_delay .*$}
+  {^set_multicycle_path .*$}} {
   set text [regsub -all -line $pattern $text ""]
 }
 if {$mode eq "shift"} {
   set text [regsub -all -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text ""]
 }
 if {$side eq "model"} {
-  # The model has no inside: keep the clocks, the mode and the loads.
+  # The model has no inside: keep the clocks and the mode.
   set kept {}
   foreach line [split $text \n] {
-    if {[regexp {^(source|create_clock|set_load|set_case_analysis) } $line]} { lappend kept $line }
+    if {[regexp {^(source|create_clock|set_case_analysis) } $line]} { lappend kept $line }
   }
   set text [join $kept \n]
 }
@@ -76,6 +86,13 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
+# The models were characterized with 20 ps at the clock ports.
+set_input_transition 20 [get_ports {core_clk ring_clk}]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {core_clk ring_clk}} { lappend data_inputs $port }
+}
+
 set clocks [dict create core_clk {tile_valid tile_tag tile_data[*] out_ready core_rst_n tile_ready out_valid out_data[*]
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} \
@@ -85,7 +102,8 @@ if {$mode eq "shift"} {
 }
 
 # ARCS
-# One row for each port bit, clock, check and transition at the port, in ps.
+# One row for each port bit, clock, check, transition at the port and point, in ps. Inputs are driven with
+# each transition and outputs loaded with each load in turn, both at the port.
 proc ps {seconds} { return [format %.2f [expr {$seconds * 1e12}]] }
 proc path_through_sram {path_end} {
   global sram_master
@@ -95,10 +113,14 @@ proc path_through_sram {path_end} {
   return 0
 }
 
-set derates [expr {$side eq "model" ? {plain} : {derated plain}}]
 set rows {}
-foreach derate $derates {
-  if {$derate eq "plain"} { unset_timing_derate }
+foreach slew {5 20 80} load {1 10 30} {
+  set_input_transition $slew $data_inputs
+  set_load $load [all_outputs]
+  # The SPEF is read again at each point, so that every load is timed afresh.
+  if {$side eq "database"} {
+    read_spef $::env(SPEF)
+  }
   dict for {clock names} $clocks {
     set period [sta::time_ui_sta [get_property [get_clocks $clock] period]]
 
@@ -126,11 +148,13 @@ foreach derate $derates {
           if {$input} {
             set check [expr {$delay eq "max" ? "setup" : "hold"}]
             set value [expr {$delay eq "max" ? $period - [$end slack] : -[$end slack]}]
+            set point $slew
           } else {
             set check [expr {$delay eq "max" ? "output_max" : "output_min"}]
             set value [$end data_arrival_time]
+            set point $load
           }
-          lappend rows [join [list $derate $name $clock $check $transition [ps $value] \
+          lappend rows [join [list $name $clock $check $transition $point [ps $value] \
             [expr {$side eq "model" ? 0 : [path_through_sram $end]}] [get_full_name [[$end path] pin]]] \t]
         }
       }
@@ -139,7 +163,7 @@ foreach derate $derates {
 }
 
 set channel [open $table w]
-puts $channel [join {derate port clock check transition ps sram endpoint} \t]
+puts $channel [join {port clock check transition at ps sram endpoint} \t]
 puts $channel [join $rows \n]
 close $channel
 puts "arcs: [llength $rows] rows in $table"

@@ -40,13 +40,13 @@ def break_syntax(text):
 
 
 def shift_arc(text):
-    # The setup time of tile_valid for a rising input grows by 30 ps.
-    pattern = r'(pin\("tile_valid"\) \{(?:.*\n)*?\s+timing_type : setup_rising;\s+rise_constraint\(scalar\) \{\s+values\(")([-\d.]+)'
+    # The setup time of tile_valid for a rising input grows by 30 ps at every transition.
+    pattern = r'(pin\("tile_valid"\) \{(?:.*\n)*?\s+timing_type : setup_rising;\s+rise_constraint\(\w+\) \{\s+values\(")([-\d., ]+)'
     match = re.search(pattern, text)
     if not match:
         return text, 0
-    value = float(match.group(2)) + 30.0
-    return text[:match.start(2)] + f"{value:.5f}" + text[match.end(2):], 1
+    values = ", ".join(f"{float(value) + 30.0:.4f}" for value in match.group(2).split(","))
+    return text[:match.start(2)] + values + text[match.end(2):], 1
 
 
 KINDS = {"pin": move_pin, "keep_out": open_keep_out, "narrow": narrow_openings, "syntax": break_syntax, "arc": shift_arc}
