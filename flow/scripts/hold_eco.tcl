@@ -5,10 +5,6 @@ set input_db $::env(INPUT_DB)
 set output_db $::env(OUTPUT_DB)
 open_stage $input_db
 set ::clock_tree_built 1
-
-# Repair and the incremental global route run on one thread, as in the global-route stage, and only detailed
-# routing on the stage's threads.
-set_thread_count 1
 set_dont_use $repair_dont_use
 
 set dir $report_dir/hold_eco_$round
@@ -175,7 +171,6 @@ global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
-set_thread_count $threads
 puts "detailed routing on $threads threads"
 detailed_route -output_drc $dir/drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
@@ -189,7 +184,7 @@ write_db $output_db
 
 # AFTER
 # The repaired database is timed again from a new extraction, once it is written. The next round repairs from
-# this extraction, so it runs on one thread too.
+# this extraction, which runs on one thread like that of the routed database.
 set_thread_count 1
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
