@@ -183,9 +183,7 @@ if {$violations > 0} {
 write_db $output_db
 
 # AFTER
-# The repaired database is timed again from a new extraction, once it is written. The next round repairs from
-# this extraction, which runs on one thread like that of the routed database.
-set_thread_count 1
+# The repaired database is timed again from a new extraction, once it is written.
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/hold_eco_$round.spef
