@@ -69,5 +69,13 @@ committed = "views/maggiore_ss.lib"
 built = "build/views/maggiore_ss.lib"
 
 [[rebuilt]]
+committed = "views/maggiore_ss_early.lib"
+built = "build/views/maggiore_ss_early.lib"
+
+[[rebuilt]]
 committed = "views/maggiore_ff.lib"
 built = "build/views/maggiore_ff.lib"
+
+[[rebuilt]]
+committed = "views/maggiore_ff_early.lib"
+built = "build/views/maggiore_ff_early.lib"
