@@ -9,17 +9,18 @@ owner needs to place the block, feed its supply and time its ports. Port
 behaviour to the cycle is in Interface, and the reasons behind the budgets are
 in Specification, Port budgets.
 
-Figures come from the signed-off database, built by ``make signoff`` from an
-empty build folder (runs/13-signoff), and from the whole sign-off run on it,
-unless a table names another source. A rebuild at the pinned thread counts
-gives the same database, so the views and every figure below can be made
-again from the repository.
+Figures come from the final database of release 1.0.1 and from the whole
+sign-off run on it (runs/14-release-1.0.1), unless a table names another
+source. Two rebuilds from empty build folders gave the same final database
+(md5 131a4beea529b93e3550ddb8686bc1c5), which is also the one that another
+machine built from release 1.0, so the views and every figure below can be
+made again from the repository.
 
 Instance, views and corners
 ---------------------------
 
 ``make views`` writes the hand-off views from the final database into
-``build/views``. The LEF and the two functional Liberty files are also
+``build/views``. The LEF and the four functional Liberty files are also
 committed under ``views/``, and every whole sign-off run checks that the
 committed copies equal the ones just built.
 
@@ -42,12 +43,19 @@ committed copies equal the ones just built.
        the whole outline on each of M1 to M7, opened by two track pitches
        around each pin on the pin's own layer
      -
-   * - Liberty, SS and FF
+   * - Liberty, late, SS and FF
      - ``maggiore_ss.lib``, ``maggiore_ff.lib``
-     - Timing models with the clock tree's latency inside
+     - Timing models with the derated clock tree inside, read with
+       ``read_liberty -max``
+     - func
+   * - Liberty, early, SS and FF
+     - ``maggiore_ss_early.lib``, ``maggiore_ff_early.lib``
+     - The same with the early clock to output, read with
+       ``read_liberty -min``
      - func
    * - Liberty, shift, SS and FF
-     - ``maggiore_shift_ss.lib``, ``maggiore_shift_ff.lib``
+     - ``maggiore_shift_ss.lib``, ``maggiore_shift_ss_early.lib``,
+       ``maggiore_shift_ff.lib``, ``maggiore_shift_ff_early.lib``
      - Timing models of the scan chains, with ``scan_en`` free
      - shift
    * - Netlist
@@ -60,9 +68,9 @@ committed copies equal the ones just built.
      - Parasitics of the final database, for the kit's single RC corner
      - both
    * - SDC
-     - ``func.sdc``, ``shift.sdc``
-     - Constraints of each mode, with the budgets and exceptions and their
-       reasons
+     - ``func_ss.sdc``, ``func_ff.sdc``, ``shift_ss.sdc``, ``shift_ff.sdc``
+     - Constraints of each mode and corner, with the budgets and exceptions
+       and their reasons
      - one each
 
 The corners are those of the kit.
@@ -94,15 +102,25 @@ anything but their date line.
 
 Notes on the views:
 
-- Each timing model is written in an OpenROAD session that holds its corner
-  and mode alone, from the SDC without ``set_driving_cell`` and
-  ``set_load``. The top level times the block with its own drivers and loads,
-  which the SDC's driver and load lines only stand in for.
-- The models hold no derate, no clock uncertainty and no multicycle path,
-  and give the late clock to output only. Against the block's own derated
-  timing they are optimistic by 5 to 40 ps, depending on the check and the
-  corner (runs, hand-off views). The top level must apply its own derates and
-  keep those differences as margin.
+- Each timing model is characterized in an OpenROAD session that holds its
+  corner and mode alone, with the derates that the block was signed off with
+  (0.95 early and 1.05 late, 0.90 and 1.10 on the SRAM's own delays), from
+  the SDC without drivers, loads, port delays, multicycle paths and clock
+  uncertainty. Setup and hold are tables over the data pin's transition (5 to
+  80 ps), clock to output over the load (1 to 30 fF), and the clock ports are
+  taken at a transition of 20 ps. Each value lies 0.5 ps on the safe side of
+  the derated database at its index point, to cover interpolation between
+  points. ``make check-views`` compares every arc with the derated database at
+  5, 20 and 80 ps and at 1, 10 and 30 fF, and fails on an arc that is
+  optimistic or more than 3 ps away.
+- The late and the early model of a corner hold the same setup and hold
+  tables. OpenSTA takes setup and the latest output arrival from the library
+  read with ``-max``, hold and the earliest output arrival from the one read
+  with ``-min`` (or ``define_scene -liberty_max`` and ``-liberty_min``). Read
+  alone, one file gives both arrivals from its own table.
+- The derates are inside the models, so the top level gives this cell a
+  derate of 1.0. A global ``set_timing_derate`` would apply again to its clock
+  to output, though not to its checks.
 - The functional models have no arc on ``scan_en``, which is a constant in
   func, nor on the 98 ``out_data`` bits that are constant 0 (slots 2 and 3,
   and bit 14 of slots 0 and 1). The shift models carry the scan chains, with
@@ -110,13 +128,106 @@ Notes on the views:
 - Paths through an SRAM rest on ``fakeram_256x128.lib``, a typical view with
   one value for every slew and load, used at SS and FF with a derate of 0.90
   and 1.10. No port arc passes through an SRAM.
-- Both SDC files source the sign-off command's SDC library (``sdc.tcl``) for
-  ``at_mean_arrival``. It names the register nearest the mean clock arrival
-  as the reference pin of every port budget, so the budgets count from that
-  arrival and not from the clock pin. A top level that reads the SDC needs
-  that library, or the reference pin written out.
+- Every port budget names a reference register, the one whose clock
+  arrival lies nearest the mean arrival of its clock, as its
+  ``-reference_pin``, so the budgets count from that mean and not from the
+  clock pin. The SDC under ``flow/constraints`` finds the register with
+  ``at_mean_arrival`` from the sign-off command's SDC library. ``make views``
+  measures it on the final database, one corner at a time as the sign-off
+  times it, and writes it by name into a hand-off SDC for each mode and
+  corner, which therefore reads in OpenSTA with the netlist, the SPEF and the
+  kit's Liberty files alone. The register differs between SS and FF (table
+  below), so the top level reads the SDC of the corner that it times.
+- In shift, with ``scan_en`` held at 1, OpenSTA passes no rising edge through
+  the kit's clock gates. Their Liberty gives the fall from CLK to GCLK the
+  condition ``(ENA) + (!ENA * SE)``, which then always holds, and OpenSTA
+  disables the unconditional rise beside it, so every register behind the 11
+  gates goes untimed. A top level that times shift in OpenSTA reads the
+  flip-flop libraries from a copy without that condition, as the sign-off
+  does and as ``signoff/scripts/views_sdc.tcl`` does. The shift models leave
+  ``scan_en`` free for the same reason.
+- The hand-off SDC sets the clocks propagated, because the netlist holds the
+  built tree.
 - The block must be placed with x a multiple of 0.432 um and y a multiple of
   2.16 um, so that its pins sit on the kit's M4 and M5 tracks.
+
+The reference registers below were measured by ``make views`` on the final
+database of release 1.0.1 and are named in the four hand-off SDC files. The
+sign-off of runs/14-release-1.0.1 counted its port budgets from the same
+registers in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference register clock pin
+     - Arrival
+     - Mean of the clock
+   * - ``core_clk``
+     - SS
+     - ``lanes[0].lane.kernel_input[91]$_DFF_P_/CLK``
+     - 258.66 ps
+     - 258.66 ps
+   * - ``core_clk``
+     - FF
+     - ``row_prefetch.queue[7][86]$_DFFE_PP_/CLK``
+     - 157.90 ps
+     - 157.90 ps
+   * - ``ring_clk``
+     - SS
+     - ``job_sync.job_word[99]$_DFFE_PP_/CLK``
+     - 112.52 ps
+     - 112.51 ps
+   * - ``ring_clk``
+     - FF
+     - ``job_sync.job_word[102]$_DFFE_PP_/CLK``
+     - 67.48 ps
+     - 67.54 ps
+
+One register for both corners does not give the sign-off's slacks, because
+the slack of a port path depends on where its reference register sits in the
+tree (clock reconvergence pessimism) as well as on its arrival. On the
+database of release 1.0, the register nearest the mean at both corners at
+once (``output_port.second_beat[61]$_DFF_P_/CLK``, 0.03 ps from the mean at
+SS and 0.29 ps at FF) gave a hold slack in func at SS of +22.070 ps against
+that sign-off's +20.724 ps (runs/14-release-1.0.1).
+
+``make check-views-sdc`` times each mode at SS and FF from its hand-off SDC
+in a plain OpenSTA session, with the flip-flop libraries read without the
+clock gate's conditional fall in shift, and compares the worst setup and
+hold slack with those of the sign-off, within 1 ps. The sign-off's slacks
+below are those of runs/14-release-1.0.1, and the hand-off SDC's own figures
+are those of ``make check-views`` in runs/14-release-1.0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Hand-off SDC
+     - Sign-off
+   * - func
+     - SS
+     - setup, hold
+     - +58.268, +21.158 ps
+     - +58.268, +21.158 ps
+   * - func
+     - FF
+     - setup, hold
+     - +346.302, +10.008 ps
+     - +346.302, +10.008 ps
+   * - shift
+     - SS
+     - setup, hold
+     - +717.531, +21.158 ps
+     - +717.531, +21.158 ps
+   * - shift
+     - FF
+     - setup, hold
+     - +830.445, +10.008 ps
+     - +830.445, +10.008 ps
 
 Outline, keep-out and the PLL
 -----------------------------
@@ -375,8 +486,8 @@ Budgets are maximum delays in ps outside the block, from ``func.sdc`` and
 
 Every budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. A top level that works to these budgets therefore balances
-its own registers on these interfaces to that arrival, 258.2 ps after the
-``core_clk`` pin at SS and 157.6 ps at FF (see Clocks). The
+its own registers on these interfaces to that arrival, 258.7 ps after the
+``core_clk`` pin at SS and 157.9 ps at FF (see Clocks). The
 port budgets leave no path from one port to another through the block, and
 every output comes straight from a register.
 
@@ -425,8 +536,9 @@ M7 straps, and M5 straps over each SRAM's M4 stripes.
 The static drop is held to 3% on each rail, measured from the block's supply
 pins (Specification, Power grid). The sign-off took the ten M9 straps of each
 rail as ideal supplies, so its figure holds only when the chip's grid feeds
-all of them. The power is that of the workload run, with 4 mW for each SRAM
-and all six counted as active.
+all of them. Each rail's drop was computed at the whole block's power on the
+workload run, 51.7 mW at 0.70 V (about 73.9 mA), spread over the instances as
+the power analysis gave it.
 
 .. list-table::
    :header-rows: 1
@@ -436,13 +548,13 @@ and all six counted as active.
      - VSS
      - Source
    * - Block's own static drop
-     - 0.78% (5.46 mV)
+     - 0.78% (5.47 mV)
      - 0.80% (5.59 mV)
-     - runs/13-signoff, whole sign-off run
+     - runs/14-release-1.0.1, whole sign-off run
    * - Worst point (um)
      - (81.7, 64.5), at the root buffer of the ``core_clk`` register tree
      - (76.8, 131.2), at the clock buffer of the tile 1 SRAMs
-     - runs/13-signoff, whole sign-off run
+     - runs/14-release-1.0.1, whole sign-off run
    * - Share of the 3% left for the levels above
      - 2.22%
      - 2.20%
@@ -450,9 +562,92 @@ and all six counted as active.
    * - Block power on the workload run, TT
      - 51.7 mW, of which 39.2 mW in the SRAMs
      -
-     - runs/13-signoff, whole sign-off run
+     - runs/14-release-1.0.1, whole sign-off run
 
 The drop is analysed at TT, so the millivolts are taken at 0.70 V.
+
+The specification asks for 4 mW for each active SRAM, with all six counted
+as active (Specification, Power grid). The sign-off adds the 4 mW to each
+SRAM on top of the SRAM's own Liberty power on the workload run, and the
+drop of each rail was computed with these sums. We read this from the
+sign-off's power, activity and IR files of runs/14-release-1.0.1 (whole
+sign-off run), which give the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM instance
+     - Liberty power
+     - Power in the drop
+     - ``ce_in`` high
+     - ``we_in`` high
+     - Clock edges
+   * - ``lanes[0].lane.coefficient_table.memory``
+     - 1.606 mW
+     - 5.606 mW
+     - 37.0%
+     - 3.6%
+     - 51.7% of ``core_clk``
+   * - ``lanes[1].lane.coefficient_table.memory``
+     - 1.606 mW
+     - 5.606 mW
+     - 37.0%
+     - 3.6%
+     - 51.7% of ``core_clk``
+   * - ``tile_buffer.tiles[0].parities[0].memory.memory``
+     - 2.998 mW
+     - 6.998 mW
+     - 12.8%
+     - 7.3%
+     - every ``core_clk`` edge
+   * - ``tile_buffer.tiles[0].parities[1].memory.memory``
+     - 2.996 mW
+     - 6.996 mW
+     - 12.8%
+     - 7.3%
+     - every ``core_clk`` edge
+   * - ``tile_buffer.tiles[1].parities[0].memory.memory``
+     - 3.002 mW
+     - 7.002 mW
+     - 10.8%
+     - 7.2%
+     - every ``core_clk`` edge
+   * - ``tile_buffer.tiles[1].parities[1].memory.memory``
+     - 2.997 mW
+     - 6.997 mW
+     - 10.8%
+     - 7.2%
+     - every ``core_clk`` edge
+   * - Six SRAMs
+     - 15.204 mW
+     - 39.204 mW
+     -
+     -
+     -
+
+The Liberty power of an SRAM is almost all internal power at its clock pin
+(0.129 mW of each is leakage), which is why the tile macros, clocked on every
+edge, carry nearly twice that of the gated coefficient tables. The arithmetic
+of the block's figure is as follows.
+
+- The power analysis gives 27.719 mW for all instances by their Liberty
+  views, of which 15.204 mW in the six SRAMs.
+- The sign-off adds 6 x 4 mW = 24.000 mW, so the SRAMs carry
+  15.204 + 24.000 = 39.204 mW (``macro_power_mw``).
+- The block has 27.719 + 24.000 = 51.719 mW (``power_mw``), and the IR runs
+  of both rails were given 51.719 mW in all.
+
+The workload run enables all six SRAMs, each of them both read and written.
+The activity is that of the bench run ``workload`` (6,721 ns), and ``ce_in``
+and ``we_in`` give the share of that time for which the pin was high.
+
+The drop is conservative against the specification on this count. The
+specification's six active SRAMs at 4 mW make 24 mW, and the five that can be
+busy in one cycle 20 mW, while the drop was computed with 39.2 mW in the
+SRAMs. Read as an SRAM's whole power, the specification's figure is 15.2 mW
+below the one used, and read as an allowance over the Liberty power it equals
+it, so the drop is at least as high as the specification asks either way. It
+rests on the typical-only SRAM view, like every SRAM figure of the block.
 
 Clocks
 ------
@@ -491,9 +686,9 @@ delays.
 
 The insertion delays below come from the project's clock report
 (``flow/scripts/clock_report.tcl``, written to
-``build/flow/reports/final/clocks.txt`` by the final stage) on the
-signed-off database. An arrival is taken midway between the early and late rising edge,
-from the clock port to each register's clock pin.
+``build/flow/reports/final/clocks.txt`` by the final stage) of release
+1.0.1's build. An arrival is taken midway between the early and late rising
+edge, from the clock port to each register's clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -508,39 +703,37 @@ from the clock port to each register's clock pin.
    * - ``core_clk``
      - SS
      - 4,338
-     - 258.3 ps
-     - 227.6 ps
-     - 296.8 ps
-     - 69.3 ps
+     - 258.7 ps
+     - 227.9 ps
+     - 296.3 ps
+     - 68.4 ps
    * - ``core_clk``
      - FF
      - 4,338
-     - 157.6 ps
-     - 141.7 ps
-     - 193.3 ps
-     - 51.7 ps
+     - 157.9 ps
+     - 142.1 ps
+     - 192.9 ps
+     - 50.9 ps
    * - ``ring_clk``
      - SS
      - 230
-     - 112.6 ps
-     - 108.6 ps
-     - 115.9 ps
-     - 7.3 ps
+     - 112.5 ps
+     - 108.4 ps
+     - 115.8 ps
+     - 7.4 ps
    * - ``ring_clk``
      - FF
      - 230
-     - 67.6 ps
-     - 63.9 ps
-     - 70.9 ps
+     - 67.5 ps
+     - 63.8 ps
+     - 70.8 ps
      - 7.0 ps
 
-The six SRAM clock pins lie within 24.4 ps of the ``core_clk`` mean at SS and
-19.9 ps at FF (same report).
+The six SRAM clock pins lie within 24.5 ps of the ``core_clk`` mean at SS and
+20.0 ps at FF (same report).
 
-The clock report does not split out the port registers. We took the first
-register behind each port in a one-off STA query on the signed-off database,
-with the same arrival, which gave the figures below. The query is not part of
-the flow.
+The same report gives the first register behind each input port and ahead
+of each output port, by port group, with the same arrival.
 
 .. list-table::
    :header-rows: 1
@@ -551,28 +744,28 @@ the flow.
      - Arrival at FF
    * - ``tile_valid``, ``tile_tag``, ``tile_data``
      - 261
-     - 269.5 to 296.8 ps
-     - 164.7 to 193.3 ps
+     - 269.5 to 296.3 ps
+     - 164.3 to 192.6 ps
    * - ``tile_ready``
      - 1
-     - 279.1 ps
-     - 175.4 ps
+     - 278.5 ps
+     - 174.5 ps
    * - ``out_ready``
      - 3
-     - 262.1 ps
-     - 158.4 ps
+     - 262.6 to 262.7 ps
+     - 158.8 to 158.9 ps
    * - ``out_valid``, ``out_data``
      - 79
-     - 256.4 to 262.8 ps
-     - 155.1 to 160.8 ps
+     - 256.8 to 263.3 ps
+     - 155.5 to 161.2 ps
    * - ``core_rst_n``
      - 1
-     - 254.0 ps
-     - 152.7 ps
+     - 254.4 ps
+     - 153.0 ps
    * - ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_update``
      - 220
-     - 108.6 to 115.9 ps
-     - 63.9 to 70.9 ps
+     - 108.4 to 115.8 ps
+     - 63.8 to 70.8 ps
    * - ``ring_out``
      - 1
      - 111.1 ps
@@ -590,28 +783,28 @@ mean. Its limit is 47.05 ps for ``core_clk`` in func and 500 ps otherwise.
      - FF
      - Source
    * - Port skew, ``core_clk``
-     - 38.6 ps
-     - 36.0 ps
-     - 35.7 ps
-     - runs/13-signoff, whole sign-off run (the STA query above gives the
-       same)
+     - 37.6 ps
+     - 35.0 ps
+     - 34.7 ps
+     - runs/14-release-1.0.1, whole sign-off run (the port registers of the
+       clock report give the same at SS and FF)
    * - Port skew, ``ring_clk``
-     - 4.0 ps
-     - 3.5 ps
+     - 4.1 ps
+     - 3.4 ps
      - 3.7 ps
-     - runs/13-signoff, whole sign-off run
+     - runs/14-release-1.0.1, whole sign-off run
    * - Clock-pin slew
      -
-     - 36.6 ps (at most 60)
+     - 36.7 ps (at most 60)
      -
-     - runs/13-signoff, whole sign-off run
+     - runs/14-release-1.0.1, whole sign-off run
 
-The tile input registers are the latest on the tree, up to 38.6 ps after the
+The tile input registers are the latest on the tree, up to 37.6 ps after the
 mean at SS. An input path from the top level therefore gains that much for
 setup and loses it for hold. The block's own hold timing includes this with
 the minimum input delay of 0. After the block's hold repair every port input
 has at least 10 ps of hold at FF, and the thinnest margin of the block is
-+10.1 ps at FF (runs/13-signoff).
++10.0 ps at FF (runs/14-release-1.0.1).
 
 Resets
 ------
@@ -691,18 +884,19 @@ mod 2`` of beat ``floor(k / 2)``, and the beats of a job leave in order.
      - Source
    * - Latency, point in P0 to its output beat
      - 9 ``core_clk`` cycles (limit 14)
-     - Bench run ``latency``, runs/13-signoff whole sign-off run
+     - Bench run ``latency``, runs/14-release-1.0.1 whole sign-off run
    * - Last sample beat taken at edge ``a`` to the first point's beat,
        segment of at most 512 beats, job started, prefetch queue empty,
        ``out_ready`` high
      - presented from edge ``a + 14`` (front delay of 5 plus the 9)
-     - Interface, Throughput and latency, with the bench figure of runs/13-signoff
+     - Interface, Throughput and latency, with the bench figure of
+       runs/14-release-1.0.1
    * - Sustained rate
      - 100% of one point per lane per cycle
-     - Bench run ``workload``, runs/13-signoff whole sign-off run
+     - Bench run ``workload``, runs/14-release-1.0.1 whole sign-off run
    * - Rate with ``out_ready`` low in 25% of cycles
      - 100.063% of three quarters, bit-exact
-     - Bench run ``stalls``, runs/13-signoff whole sign-off run
+     - Bench run ``stalls``, runs/14-release-1.0.1 whole sign-off run
 
 A segment longer than 512 beats waits for its first 512 beats before its first
 points (Interface, Throughput and latency). Each cycle with ``out_ready`` low
@@ -717,9 +911,10 @@ Every flip-flop is on one of nine chains, each with its own ``scan_in`` and
 order. The scan flip-flops have only a QN output, so a chain of odd length
 inverts its data from ``scan_in`` to ``scan_out``. The lengths come from the
 scan-swap report of the signed-off database
-(``build/flow/reports/scan_chains.txt``). The 4,568 flip-flops in all are
-those that the project's scan shift check moved a pattern through on the
-final netlist (runs/13-signoff).
+(``build/flow/reports/scan_chains.txt``), which equals that of release 1.0.
+The 4,568 flip-flops in all are those that the project's scan shift check
+moved a pattern through on the final netlist of release 1.0
+(runs/13-signoff).
 
 .. list-table::
    :header-rows: 1
@@ -759,27 +954,36 @@ Known limits
 ------------
 
 - Nothing stands in ``signoff/pending``. The block's thinnest timing
-  margins are +56.9 ps of setup at SS, on the tile port's ``read_pair``
-  cone, and +10.1 ps of hold at FF (runs/13-signoff). The hold margin is the
-  repair's own 10 ps; flat chip-level timing has read hold inside a block 4 to
-  6 ps lower than the block alone, which that margin covers.
+  margins are +58.3 ps of setup at SS, on the tile port's ``read_pair``
+  cone, and +10.0 ps of hold at FF (runs/14-release-1.0.1). The hold margin
+  is the repair's own 10 ps; flat chip-level timing has read hold inside a
+  block 4 to 6 ps lower than the block alone, which that margin covers.
 - The SRAM has a typical-only view. Every SRAM path in the sign-off's slack
   is an estimate, as are the SRAMs' 4 mW each and with them the power and the
   IR drop. The SRAMs have no layout, so the sign-off's DRC and LVS took them
   as their LEF pins.
-- The timing models are optimistic against the block's own derated timing by
-  5 to 40 ps (Instance, views and corners).
-- DRC found no violation in the rules it judges, but reported 30,075 markers
+- The timing models lie 0.5 ps to the safe side of the block's derated
+  timing at their index points, and ``make check-views`` compares them there
+  only. Between the points the top level's interpolation has that 0.5 ps as
+  its margin (Instance, views and corners).
+- DRC found no violation in the rules it judges, but reported 30,059 markers
   in 16 rules that stock blocks break too, and did not judge them. The deck
   ran on 62 of the die's 308 windows. The markers are via rules
   ``V7.M8.AUX.2``, ``V4.M5.AUX.2``, ``V6.M7.AUX.2``, ``V2.M3.AUX.2`` and
-  ``V5.M6.AUX.2`` (24,757), metal spacing on M1, M4 and M5 (2,914),
-  ``LIG.S.4-5`` (1,818), ``V1.S.4`` (361), ``LIG.LISD.S.7`` (176), ``V0.S.1``
-  (47) and ``GATE.ACTIVE.S.4`` (2), all in runs/13-signoff. A chip-level run
-  of the kit's deck will show them.
+  ``V5.M6.AUX.2`` (24,765), metal spacing on M1, M4 and M5 (2,895),
+  ``LIG.S.4-5`` (1,818), ``V1.S.4`` (356), ``LIG.LISD.S.7`` (176), ``V0.S.1``
+  (47) and ``GATE.ACTIVE.S.4`` (2), all in runs/14-release-1.0.1. A
+  chip-level run of the kit's deck will show them.
 - The kit has no antenna rules and no LVS deck. The sign-off traced the
   GDS's metal and vias to the cells' pins and extracted no device.
 - One RC corner serves SS and FF.
+- In shift, OpenSTA with the kit's Liberty leaves the registers behind the
+  clock gates untimed. A top level that times shift in OpenSTA must read the
+  flip-flop libraries without the clock gate's conditional fall (Instance,
+  views and corners).
+- A port budget line that is lost from the hand-off SDC shows in
+  ``make check-views-sdc`` only where it sets a worst slack. Losing the
+  minimum input delay of the tile inputs left every worst slack unchanged.
 - The multicycle paths on the scan ports in func are not proved by the
   sign-off. Our reason is in Specification, Port budgets, and every bench run
   toggles ``scan_in`` with ``scan_en`` at 0.
@@ -791,14 +995,18 @@ Known limits
 What was read and what was not
 ------------------------------
 
-We read the LEF of the signed-off database with its pins and obstructions, the
-DEF's blockages and macro placements, the arcs of the Liberty views, the
-clock report and scan-swap report, both SDC files, the power grid and
+We read the LEF and the DEF of the signed-off database (pins, obstructions,
+supply straps, rows, blockages and macro placements), the tables and arcs of
+its Liberty views, the final stage's clock report, the scan-swap report, the
+reference registers of the four hand-off SDC files, the power grid and
 floorplan scripts, the locked limits, ``signoff/pending``, and the report of
-the whole sign-off run. The project's view checks (``make check-views``) read
-the abstract against the pin plan, route every pin from a test top level,
-load each Liberty file in OpenSTA and Yosys and compare its arcs with the
-final netlist's own timing (runs, hand-off views). The port-register arrivals
-come from the one-off STA query named under Clocks. We did not open the GDS in
-a viewer beyond the layout picture, and did not time the block inside a real
-top level.
+the whole sign-off run with its timing, power, activity, IR and DRC files.
+The LEF equals that of release 1.0 byte for byte, and the outline, keep-out,
+pin and supply strap figures above were checked against it and the DEF. The
+project's view checks (``make check-views``) read the abstract against the
+pin plan, route every pin from a test top level, load each Liberty file in
+OpenSTA and Yosys, compare its arcs with the final netlist's own timing, and
+time each mode from the hand-off SDC against the sign-off's slacks. Their
+figures for these views are those of runs/14-release-1.0.1. We did not open
+the GDS in a viewer beyond the layout picture, and did not time the block
+inside a real top level.

@@ -105,4 +105,4 @@ check-views-sdc-fails:
 	@sed -E 's#^( *set core_reference \[get_pins \{)[^}]*\}#\1lanes[1].window_extract.p0_select[12]$$_SDFF_PP0_/CLK}#' \
 	  $(VIEWS)/func_ff.sdc > $(VIEW_CHECKS)/damaged/reference.sdc
 	@grep -q 'p0_select\[12\]' $(VIEW_CHECKS)/damaged/reference.sdc || { echo "FAIL sdc: no core_reference in $(VIEWS)/func_ff.sdc"; exit 1; }
-	@$(call rejects,$(call view_sdc,func,ff,$(VIEW_CHECKS)/damaged/reference.sdc,sdc_damaged_reference),$(VIEW_CHECKS)/damaged/reference.log,^FAIL sdc_damaged_reference: hold .* apart,sdc)
+	@$(call rejects,$(call view_sdc,func,ff,$(VIEW_CHECKS)/damaged/reference.sdc,sdc_damaged_reference),$(VIEW_CHECKS)/damaged/reference.log,^FAIL sdc_damaged_reference: .*hold .* apart,sdc)
