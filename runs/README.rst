@@ -159,6 +159,46 @@ are for routed runs only. Area is standard-cell area without taps, in um2.
      - 39,886
      - 5,376
      - 13-signoff
+   * - Global-route stage again from the release 1.0 tree, four threads, nine runs
+     - global route
+     - +8.1 (estimate)
+     - 0
+     - +14.8 (estimate)
+     - 0
+     - not routed
+     - 39,817
+     - not read
+     - 14-release-1.0.1
+   * - Global-route stage again from the release 1.0 tree, one thread, four runs
+     - global route
+     - +8.1 (estimate)
+     - 0
+     - +14.8 (estimate)
+     - 0
+     - not routed
+     - 39,817
+     - not read
+     - 14-release-1.0.1
+   * - Rebuild of commit 01fbbb4 in two clones, whole sign-off run recorded
+     - GDS
+     - +58.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 39,876
+     - 5,375
+     - 14-release-1.0.1
+   * - Sign-off from a clean clone, release 1.0.1
+     - GDS
+     - +58.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 39,876
+     - 5,375
+     - 14-release-1.0.1
 
 Records of checks that are not flow runs: 07-surviving-mutants (bounded
 proofs that mutants 3 and 102 change nothing that the lanes receive),
