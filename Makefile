@@ -115,6 +115,7 @@ signoff: final views digests
 include flow/backend.mk
 include signoff/checks.mk
 include signoff/views.mk
+include flow/power.mk
 
 # PICTURES
 # The placed layout picture of the README; a committed file, rebuilt by this rule.
