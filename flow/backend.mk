@@ -11,7 +11,8 @@ route: $(FLOW)/route.odb
 hold_eco: $(FLOW)/hold_eco.odb
 final: $(FLOW)/final.odb
 
-$(FLOW)/cts.inputs: $(FLOW)/place.inputs flow/scripts/cts.tcl flow/scripts/clock_report.tcl FORCE
+$(FLOW)/cts.inputs: $(FLOW)/place.inputs flow/scripts/cts.tcl flow/scripts/clock_report.tcl flow/scripts/hold_buffers.tcl \
+  FORCE
 $(FLOW)/global_route.inputs: $(FLOW)/cts.inputs flow/scripts/global_route.tcl FORCE
 $(FLOW)/route.inputs: $(FLOW)/global_route.inputs flow/scripts/detailed_route.tcl FORCE
 $(FLOW)/hold_eco.inputs: $(FLOW)/route.inputs flow/scripts/extract.tcl flow/scripts/hold_buffers.tcl flow/scripts/hold_eco.tcl FORCE

@@ -21,3 +21,14 @@ power-split-fails: power-split
 	@awk '!/^#/ && !removed { removed = 1; next } 1' $(POWER_SPLIT)/map.tsv > $(POWER_SPLIT)/damaged/map.tsv
 	@$(call rejects,$(POWER_SCRIPT) --map $(POWER_SPLIT)/damaged/map.tsv \
 	  --out $(POWER_SPLIT)/damaged,$(POWER_SPLIT)/damaged/split.log,^FAIL power split: the map lacks 1 of the instances,power split)
+
+# POWER OF THE ROUTED DATABASE
+# The sign-off's power check needs routed wires, so an idea is judged on the routed database, ahead of the
+# hold rounds, with the split beside it.
+POWER_ROUTE := build/signoff/power_route
+
+.PHONY: power-route
+power-route: $(FLOW)/route.odb
+	signoff run signoff/maggiore.toml -j $(THREADS) --only power -D database=$(FLOW)/route.odb --out $(POWER_ROUTE)
+	$(MAKE) --no-print-directory power-split POWER_DB=$(FLOW)/route.odb POWER_REPORT=$(POWER_ROUTE) \
+	  POWER_SPLIT=build/power_split_route

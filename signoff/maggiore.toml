@@ -1,12 +1,17 @@
 include = "signoff/maggiore.limits.toml"
 design = "design.json"
 
+# The database that the checks read; ideas are judged by the power check on the routed database
+# (make power-route).
+[vars]
+database = "build/flow/final.odb"
+
 [[macro]]
 name = "fakeram_256x128"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "$database"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -79,3 +84,10 @@ built = "build/views/maggiore_ff.lib"
 [[rebuilt]]
 committed = "views/maggiore_ff_early.lib"
 built = "build/views/maggiore_ff_early.lib"
+
+# POWER
+# The block's own power on the workload at TT: 10% below release 1.0's 12.52 mW.
+[[goal]]
+figure = "block_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.25

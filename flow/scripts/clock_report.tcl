@@ -33,6 +33,36 @@ proc report_clocks {stage} {
     }
   }
 
+  # BRANCHES
+  # The registers of core_clk by the clock gate ahead of them, or none, with their spread at each corner.
+  set branches [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set branch free
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set branch [$inst getName]
+        break
+      }
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+      }
+    }
+    dict lappend branches $branch [get_full_name $pin]
+  }
+  foreach branch [lsort [dict keys $branches]] {
+    set pins [dict get $branches $branch]
+    set line [format "branch %s: %d registers" $branch [llength $pins]]
+    foreach corner {ss ff} {
+      set times [lmap pin $pins { clock_arrival $pin $corner }]
+      append line [format ", %s mean %.1f, %.1f to %.1f ps" $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    puts $channel $line
+  }
+
   # PORT REGISTERS
   # The first register behind each input and ahead of each output, with the same arrival as above.
   set registers {}

@@ -1,5 +1,6 @@
 source flow/scripts/settings.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/hold_buffers.tcl
 open_stage $flow_dir/place.odb
 read_constraints flow/constraints/func.sdc
 set_parasitics_rc
@@ -173,6 +174,61 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {$balanced} break
 }
 
+# SCAN STITCHES BY CLOCK LEAF
+# A stitch between two leaves of the tree needed a hold buffer in about half the cases, and one within a
+# leaf almost never (runs/15). Each chain keeps its flip-flops and both its ends, and is stitched again leaf
+# by leaf, in the order in which the placed chain first reached each leaf.
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set flop [scan_successor [[$inst findITerm Y] getNet]]
+    if {$flop ne ""} { return $flop }
+  }
+  return ""
+}
+
+proc leaf_changes {chain} {
+  set changes 0
+  foreach previous [lrange $chain 0 end-1] flop [lrange $chain 1 end] {
+    if {[[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} { incr changes }
+  }
+  return $changes
+}
+
+set changes_before 0
+set changes_after 0
+for {set index 0} {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+  set chain {}
+  set flop [scan_successor [$port getNet]]
+  while {$flop ne ""} {
+    lappend chain $flop
+    set flop [scan_successor [[$flop findITerm QN] getNet]]
+  }
+  set leaves [dict create]
+  set reached {}
+  foreach flop [lrange $chain 1 end-1] {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {![dict exists $leaves $leaf]} { lappend reached $leaf }
+    dict lappend leaves $leaf $flop
+  }
+  set order [list [lindex $chain 0]]
+  foreach leaf $reached { lappend order {*}[dict get $leaves $leaf] }
+  lappend order [lindex $chain end]
+  if {[lsort $order] ne [lsort $chain]} { error "chain $index changed its flip-flops when stitched again" }
+  incr changes_before [leaf_changes $chain]
+  incr changes_after [leaf_changes $order]
+  foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
+    set input [$flop findITerm SI]
+    $input disconnect
+    $input connect [[$previous findITerm QN] getNet]
+  }
+}
+puts "scan stitches between clock leaves: $changes_before before, $changes_after after, in $index chains"
+
 estimate_parasitics -placement
 report_clocks cts_before_repair
 
@@ -181,7 +237,8 @@ report_clocks cts_before_repair
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
+puts "hold buffers of the clock-tree stage: [name_hold_buffers cts]"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -80,9 +80,15 @@ puts $channel [format "cells without fill, decap and taps: %d, %.1f um2; fill an
 puts $channel [format "utilization without fill over the core less the keep-out: %.2f%%" \
   [expr {100.0 * ($logic_area + [dict get $areas macros]) / ([dict get $areas core] - [dict get $areas keep_out])}]]
 set hold_buffers [dict create]
+set hold_stages [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^hold(\d+|_eco_\d+_\d+)$} [$inst getName]]} { dict incr hold_buffers [driven_pins $inst] }
+  if {[regexp {^hold_(cts|global_route|eco_\d+)_\d+$} [$inst getName]] -> stage]} {
+    dict incr hold_buffers [driven_pins $inst]
+    dict incr hold_stages $stage
+  }
 }
+puts $channel "hold buffers: [tcl::mathop::+ 0 {*}[dict values $hold_stages]]"
+puts $channel "hold buffers by stage: $hold_stages"
 puts $channel "hold buffers by the pins that they drive: $hold_buffers"
 close $channel
 report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -1,5 +1,6 @@
 source flow/scripts/settings.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/hold_buffers.tcl
 open_stage $flow_dir/cts.odb
 set_parasitics_rc
 estimate_parasitics -placement
@@ -32,8 +33,8 @@ proc total_overflow {log} {
 
 # GLOBAL ROUTE
 pin_access
-tee -file $dir/global_route.log {global_route -congestion_iterations 100 -congestion_report_file $dir/congestion.rpt \
-  -allow_congestion -verbose}
+tee -file $dir/global_route.log [list global_route -congestion_iterations 100 \
+  -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose]
 puts "global route overflow: [total_overflow $dir/global_route.log]"
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
@@ -47,7 +48,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_hold 15
+puts "hold buffers of the global-route stage: [name_hold_buffers global_route]"
 file delete $dir/congestion_after_repair.rpt
 global_route -start_incremental
 detailed_placement

@@ -77,7 +77,8 @@ foreach {layer adjustment} {M2 0.5 M3 0.5 M4 0.3 M5 0.3 M6 0.3 M7 0.3} {
 }
 global_route -start_incremental
 if {$round == 1} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_hold $hold_margin
+  name_hold_buffers eco_1
 } else {
   # After its first move the repair times every net by the placement estimate, and left endpoints up to
   # 9 ps short of its own figure (runs/10). Here each endpoint still under the margin gets a buffer at its

@@ -27,6 +27,25 @@ foreach inst [$block getInsts] {
 }
 puts "scan flip-flops: $swapped swapped"
 
+# CLOCK GATE NAMES
+# Synthesis numbers the gates that it adds. Each takes the name of the register that most of its flip-flops
+# belong to.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![regexp {^_\d+_$} [$inst getName]]} continue
+  set registers [dict create]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set register [string map {\\ {}} [[$iterm getInst] getName]]
+    regsub {(\[\d+\])*\$.*$} $register {} register
+    dict incr registers $register
+  }
+  set register [lindex [lsort -stride 2 -index 1 -integer -decreasing $registers] 0]
+  set register [string map {[ \\[ ] \\]} $register]
+  set name ${register}_gate
+  for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} { set name ${register}_gate_$index }
+  $inst rename $name
+}
+
 # SCAN PORTS
 # The RTL ties scan_out low through buffers. They are removed here, before any timing repair, and the
 # ports wait for stitching after placement.

@@ -19,6 +19,16 @@ hierarchy -check -top $design
 synth -flatten -top $design -noabc -extra-map $platform_dir/../common/lcu_kogge_stone.v
 opt -purge
 
+# CLOCK GATING
+# Each set of at least eight flip-flops with one enable gets an ICG in place of its feedback multiplexers.
+# Like the RTL's own gates, it takes scan_en as its test enable, so that shift clocks every flip-flop.
+set free_gates [split [string trim [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_L]] \n]
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -min_net_size 8
+foreach gate [split [string trim [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_L]] \n] {
+  if {$gate in $free_gates} continue
+  connect -port [lindex [split $gate /] end] SE scan_en
+}
+
 # FLIP-FLOPS
 # Each register bit gets its own wire and the flip-flop takes that wire's name, so that the netlist keeps
 # the RTL's register names through mapping.
