@@ -49,7 +49,6 @@ repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_hold 15
-puts "hold buffers of the global-route stage: [name_hold_buffers global_route]"
 file delete $dir/congestion_after_repair.rpt
 global_route -start_incremental
 detailed_placement
@@ -92,4 +91,7 @@ if {$overflow > 0 || $congested || $setup_wns < -20 || $hold_wns < 0} {
   error [format "global route not ready for detailed routing: overflow %d, setup WNS %.1f ps, hold WNS %.1f ps; see %s" \
     $overflow $setup_wns $hold_wns $dir]
 }
+# The detailed router's pin access keeps the instances by name until the incremental route ends, so the hold
+# buffers are renamed only now.
+puts "hold buffers of the global-route stage: [name_hold_buffers global_route]"
 write_db $flow_dir/global_route.odb

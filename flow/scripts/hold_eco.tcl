@@ -78,7 +78,6 @@ foreach {layer adjustment} {M2 0.5 M3 0.5 M4 0.3 M5 0.3 M6 0.3 M7 0.3} {
 global_route -start_incremental
 if {$round == 1} {
   repair_hold $hold_margin
-  name_hold_buffers eco_1
 } else {
   # After its first move the repair times every net by the placement estimate, and left endpoints up to
   # 9 ps short of its own figure (runs/10). Here each endpoint still under the margin gets a buffer at its
@@ -181,6 +180,8 @@ if {$violations > 0} {
   write_db $flow_dir/hold_eco_${round}_failed.odb
   error "hold repair ended with $violations routing violations; see $dir/drc.rpt"
 }
+# Renamed only once the router is done with the instances, as in the global-route stage.
+if {$round == 1} { name_hold_buffers eco_1 }
 write_db $output_db
 
 # AFTER
