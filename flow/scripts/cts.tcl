@@ -65,6 +65,10 @@ proc balance_branch {input sinks target} {
   lassign [[$input getInst] getLocation] x y
   set tried {}
   set trials {}
+  if {[$input getNet] ne "NULL"} {
+    set arrival [expr {[tcl::mathop::+ {*}[lmap sink $sinks { clock_arrival $sink ss }]] / [llength $sinks]}]
+    dict set tried [[$input getNet] getName] [expr {abs($arrival - $target)}]
+  }
   for {set round 0} {$round < 6} {incr round} {
     set slope 0.3
     if {[llength $trials] > 1} {
@@ -150,12 +154,49 @@ dict for {branch names} $branch_srams {
 global_connect
 detailed_placement
 
+# GATED BRANCHES
+# The tree builder left the registers behind some gates up to 30 ps from the others, and a register of one gate
+# often feeds one of another directly (the prefetch queue's rows). Each gate's clock input is moved across the
+# tree's nets like an SRAM buffer's, until its registers' mean arrival is within 5 ps of the mean of all.
+proc gated_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    } elseif {![$master isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pins {*}[gated_registers [$output getNet]] }
+      }
+    }
+  }
+  return $pins
+}
+
+set gate_sinks [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[lmap clock $clocks { get_full_name $clock }] ne "core_clk"} continue
+  set sinks [gated_registers [[$inst findITerm GCLK] getNet]]
+  if {[llength $sinks]} { dict set gate_sinks [$inst getName] $sinks }
+}
+
 # A branch's long input wire loads the tree net that it joins, which moves the other branches and the mean, so
-# the branches are balanced again against the new mean until each is within 10 ps of it.
+# the branches are balanced again against the new mean until each gate's is within 5 ps of it and each SRAM's
+# within 10 ps.
 for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
   set core_mean [expr {1e12 * [dict get [lindex [::clock_arrival::measure core_clk] 2] ss]}]
   set balanced 1
+  dict for {gate sinks} $gate_sinks {
+    set arrival [expr {[tcl::mathop::+ {*}[lmap sink $sinks { clock_arrival $sink ss }]] / [llength $sinks]}]
+    if {abs($arrival - $core_mean) < 5.0} continue
+    set balanced 0
+    balance_branch [[$block findInst $gate] findITerm CLK] $sinks $core_mean
+  }
   dict for {branch buffer} $buffers {
     set sinks [lmap name [dict get $branch_srams $branch] { string cat $name /clk }]
     set net [dict get $branch_nets $branch]
