@@ -19,6 +19,8 @@ set block [ord::get_db_block]
 # timing than in the block alone. Rerouting moves endpoints next to the new buffers by up to 8 ps, and the
 # repair's own estimate of a net that it changed can miss the routed wire, so a second round follows.
 set hold_margin 10
+# Setup is repaired to 40 ps at SS, so that the routed block keeps more than its 28 ps of setup uncertainty.
+set setup_margin 40
 
 # Both modes in one session: scan_en is left free so that the shift paths into SI are timed beside the
 # functional paths, and the scan enable's own paths, which neither mode times, are cut.
@@ -77,6 +79,10 @@ foreach {layer adjustment} {M2 0.5 M3 0.5 M4 0.3 M5 0.3 M6 0.3 M7 0.3} {
 }
 global_route -start_incremental
 if {$round == 1} {
+  # Clock gating left the free registers behind the tree's delay buffers and a few long paths from them into
+  # an early gate, at -2.1 ps on the routed database of runs/15. Only threshold swaps are allowed here, since
+  # they keep every footprint and wire; six of them gave +40.5 ps there.
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
   repair_hold $hold_margin
 } else {
   # After its first move the repair times every net by the placement estimate, and left endpoints up to
