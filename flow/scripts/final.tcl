@@ -82,7 +82,7 @@ puts $channel [format "utilization without fill over the core less the keep-out:
 set hold_buffers [dict create]
 set hold_stages [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^hold_(cts|global_route|eco_\d+)_\d+$} [$inst getName]] -> stage]} {
+  if {[regexp {^hold_(cts|global_route|eco_\d+)_\d+$} [$inst getName] -> stage]} {
     dict incr hold_buffers [driven_pins $inst]
     dict incr hold_stages $stage
   }
