@@ -81,7 +81,9 @@ global_route -start_incremental
 if {$round == 1} {
   # Clock gating left the free registers behind the tree's delay buffers and a few long paths from them into
   # an early gate, at -2.1 ps on the routed database of runs/15. Only threshold swaps are allowed here, since
-  # they keep every footprint and wire; six of them gave +40.5 ps there.
+  # they keep every footprint and wire; six of them gave +40.5 ps there. The setup repair will not start
+  # without wire resistance for its buffering limits, so the platform's values are set first.
+  set_parasitics_rc
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
   repair_hold $hold_margin
 } else {
