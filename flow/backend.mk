@@ -3,12 +3,13 @@
 VIEWS := build/views
 DESIGN := maggiore
 
-.PHONY: cts global_route route hold_eco final
+.PHONY: cts global_route route hold_eco clock_eco final
 
 cts: $(FLOW)/cts.odb
 global_route: $(FLOW)/global_route.odb
 route: $(FLOW)/route.odb
 hold_eco: $(FLOW)/hold_eco.odb
+clock_eco: $(FLOW)/clock_eco.odb
 final: $(FLOW)/final.odb
 
 $(FLOW)/cts.inputs: $(FLOW)/place.inputs flow/scripts/cts.tcl flow/scripts/clock_report.tcl flow/scripts/hold_buffers.tcl \
@@ -16,7 +17,8 @@ $(FLOW)/cts.inputs: $(FLOW)/place.inputs flow/scripts/cts.tcl flow/scripts/clock
 $(FLOW)/global_route.inputs: $(FLOW)/cts.inputs flow/scripts/global_route.tcl FORCE
 $(FLOW)/route.inputs: $(FLOW)/global_route.inputs flow/scripts/detailed_route.tcl FORCE
 $(FLOW)/hold_eco.inputs: $(FLOW)/route.inputs flow/scripts/extract.tcl flow/scripts/hold_buffers.tcl flow/scripts/hold_eco.tcl FORCE
-$(FLOW)/final.inputs: $(FLOW)/hold_eco.inputs flow/scripts/final.tcl flow/scripts/stream_gds.py flow/scripts/layout_image.py FORCE
+$(FLOW)/clock_eco.inputs: $(FLOW)/hold_eco.inputs flow/scripts/extract.tcl flow/scripts/clock_eco.tcl FORCE
+$(FLOW)/final.inputs: $(FLOW)/clock_eco.inputs flow/scripts/final.tcl flow/scripts/stream_gds.py flow/scripts/layout_image.py FORCE
 
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs | $(FLOW)/place.odb
 	$(call logged,$(OPENROAD) flow/scripts/cts.tcl,cts)
@@ -43,7 +45,15 @@ $(FLOW)/hold_eco.odb: $(FLOW)/hold_eco.inputs | $(FLOW)/route.odb
 	  THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/hold_eco.tcl,hold_eco_2)
 	$(call digest,$@,hold_eco_2)
 
-$(FLOW)/final.odb: $(FLOW)/final.inputs | $(FLOW)/hold_eco.odb
+# Clock leaves whose pins' slew reads over the limit are split, on parasitics extracted from the hold rounds'
+# result in a session of its own.
+$(FLOW)/clock_eco.odb: $(FLOW)/clock_eco.inputs | $(FLOW)/hold_eco.odb
+	$(call logged,DATABASE=$(FLOW)/hold_eco.odb SPEF=$(FLOW)/hold_eco.spef THREADS=$(REPAIR_THREADS) openroad -no_init -exit \
+	  flow/scripts/extract.tcl,hold_eco_extract)
+	$(call logged,THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/scripts/clock_eco.tcl,clock_eco)
+	$(call digest,$@,clock_eco)
+
+$(FLOW)/final.odb: $(FLOW)/final.inputs | $(FLOW)/clock_eco.odb
 	$(call logged,$(OPENROAD) flow/scripts/final.tcl,final)
 	$(call digest,$@,final)
 	cd $(FLOW) && md5sum final.def final.v final_power.v final.gds >> reports/final/md5.txt
@@ -54,7 +64,7 @@ include flow/views.mk
 
 # STAGE DIGESTS
 # One file of every stage's digests in flow order, for comparing two builds with diff.
-STAGES := synth floorplan pdn scan_swap place cts global_route detailed_route hold_eco_1 hold_eco_2 final
+STAGES := synth floorplan pdn scan_swap place cts global_route detailed_route hold_eco_1 hold_eco_2 clock_eco final
 
 .PHONY: digests
 digests: $(FLOW)/final.odb

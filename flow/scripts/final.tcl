@@ -1,7 +1,7 @@
 source flow/scripts/settings.tcl
 source flow/scripts/clock_report.tcl
 source flow/scripts/hold_buffers.tcl
-open_stage $flow_dir/hold_eco.odb
+open_stage $flow_dir/clock_eco.odb
 set ::clock_tree_built 1
 
 set dir $report_dir/final
