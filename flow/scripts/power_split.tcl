@@ -276,6 +276,7 @@ set channel [open $map_path w]
 puts $channel "# written by flow/scripts/power_split.tcl (make power-split) from $database"
 set roles {}
 set unloaded 0
+set clock_unloaded 0
 foreach {inst role} $kind {
   set name [plain_name $inst]
   if {$role eq "sram"} {
@@ -301,6 +302,14 @@ foreach {inst role} $kind {
       set units [fanin $inst [dict create $inst 1]]
       incr unloaded
     }
+    # A clock buffer that a gate's branch left when it moved to another net drives no sink; it is counted with
+    # the clock tree and charged to the top.
+    set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+    if {![llength $units] && $output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      set role clock_tree
+      set units top
+      incr clock_unloaded
+    }
     if {![llength $units]} {
       puts "FAIL power split: $name reaches no register, SRAM or output port"
       exit 1
@@ -316,4 +325,5 @@ dict for {role count} $roles { puts [format "%-13s %6d" $role $count] }
 puts "enable registers $enable_registers: feedback multiplexers [dict size $feedback],\
   D behind a buffer $behind_buffer, no multiplexer with QN at D $not_found"
 puts "cells without loads, taken by their fan-in: $unloaded"
+puts "clock buffers that reach no sink, charged to the top: $clock_unloaded"
 puts "map $map_path: [llength [dict keys $kind]] instances"
