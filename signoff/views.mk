@@ -99,10 +99,11 @@ check-views-sdc:
 	$(foreach view,$(VIEW_MODES),$(call verdict,$(call view_sdc,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))),$(VIEWS)/$(view).sdc,sdc_$(view)),$(VIEW_CHECKS)/sdc_$(view).log,sdc_$(view)) || failed=1; ) \
 	exit $$failed
 
-# A func SDC whose core_clk budgets count from the earliest register of the tree, 16 ps ahead of the mean at FF.
+# A func SDC whose core_clk budgets count from another register than the reference, one that release 1.0.1's
+# tree clocked 16 ps ahead of the mean at FF. Which slack moves depends on where that register now sits.
 check-views-sdc-fails:
 	@mkdir -p $(VIEW_CHECKS)/damaged
 	@sed -E 's#^( *set core_reference \[get_pins \{)[^}]*\}#\1lanes[1].window_extract.p0_select[12]$$_SDFF_PP0_/CLK}#' \
 	  $(VIEWS)/func_ff.sdc > $(VIEW_CHECKS)/damaged/reference.sdc
 	@grep -q 'p0_select\[12\]' $(VIEW_CHECKS)/damaged/reference.sdc || { echo "FAIL sdc: no core_reference in $(VIEWS)/func_ff.sdc"; exit 1; }
-	@$(call rejects,$(call view_sdc,func,ff,$(VIEW_CHECKS)/damaged/reference.sdc,sdc_damaged_reference),$(VIEW_CHECKS)/damaged/reference.log,^FAIL sdc_damaged_reference: .*hold .* apart,sdc)
+	@$(call rejects,$(call view_sdc,func,ff,$(VIEW_CHECKS)/damaged/reference.sdc,sdc_damaged_reference),$(VIEW_CHECKS)/damaged/reference.log,^FAIL sdc_damaged_reference: .*(setup|hold) .* apart,sdc)
