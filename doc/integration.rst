@@ -9,12 +9,12 @@ owner needs to place the block, feed its supply and time its ports. Port
 behaviour to the cycle is in Interface, and the reasons behind the budgets are
 in Specification, Port budgets.
 
-Figures come from the final database of release 1.0.1 and from the whole
-sign-off run on it (runs/14-release-1.0.1), unless a table names another
-source. Two rebuilds from empty build folders gave the same final database
-(md5 131a4beea529b93e3550ddb8686bc1c5), which is also the one that another
-machine built from release 1.0, so the views and every figure below can be
-made again from the repository.
+Figures come from the final database of release 1.1 and from the whole
+sign-off run on it (runs/15-release-1.1), unless a table names another
+source. That database was built once, in a clean clone with an empty build
+folder (md5 8f42fce4661d9a2e78d4764ab42d05b9), so the views and every figure
+below can be made again from the repository. A second build, which would show
+that the database repeats, was not made.
 
 Instance, views and corners
 ---------------------------
@@ -141,7 +141,7 @@ Notes on the views:
 - In shift, with ``scan_en`` held at 1, OpenSTA passes no rising edge through
   the kit's clock gates. Their Liberty gives the fall from CLK to GCLK the
   condition ``(ENA) + (!ENA * SE)``, which then always holds, and OpenSTA
-  disables the unconditional rise beside it, so every register behind the 11
+  disables the unconditional rise beside it, so every register behind the 31
   gates goes untimed. A top level that times shift in OpenSTA reads the
   flip-flop libraries from a copy without that condition, as the sign-off
   does and as ``signoff/scripts/views_sdc.tcl`` does. The shift models leave
@@ -152,8 +152,8 @@ Notes on the views:
   2.16 um, so that its pins sit on the kit's M4 and M5 tracks.
 
 The reference registers below were measured by ``make views`` on the final
-database of release 1.0.1 and are named in the four hand-off SDC files. The
-sign-off of runs/14-release-1.0.1 counted its port budgets from the same
+database of release 1.1 and are named in the four hand-off SDC files. The
+sign-off of runs/15-release-1.1 counted its port budgets from the same
 registers in both modes.
 
 .. list-table::
@@ -166,24 +166,24 @@ registers in both modes.
      - Mean of the clock
    * - ``core_clk``
      - SS
-     - ``lanes[0].lane.kernel_input[91]$_DFF_P_/CLK``
-     - 258.66 ps
-     - 258.66 ps
+     - ``lanes[1].lane.p5_kernel_sum[24]$_DFF_P_/CLK``
+     - 262.29 ps
+     - 262.29 ps
    * - ``core_clk``
      - FF
-     - ``row_prefetch.queue[7][86]$_DFFE_PP_/CLK``
-     - 157.90 ps
-     - 157.90 ps
+     - ``lanes[0].lane.p6_raw[22]$_DFF_P_/CLK``
+     - 160.08 ps
+     - 160.08 ps
    * - ``ring_clk``
      - SS
-     - ``job_sync.job_word[99]$_DFFE_PP_/CLK``
-     - 112.52 ps
-     - 112.51 ps
+     - ``ring.segment[96]$_SDFFE_PP0P_/CLK``
+     - 173.44 ps
+     - 173.39 ps
    * - ``ring_clk``
      - FF
-     - ``job_sync.job_word[102]$_DFFE_PP_/CLK``
-     - 67.48 ps
-     - 67.54 ps
+     - ``job_sync.job_word[72]$_DFF_P_/CLK``
+     - 104.62 ps
+     - 104.65 ps
 
 One register for both corners does not give the sign-off's slacks, because
 the slack of a port path depends on where its reference register sits in the
@@ -197,8 +197,8 @@ that sign-off's +20.724 ps (runs/14-release-1.0.1).
 in a plain OpenSTA session, with the flip-flop libraries read without the
 clock gate's conditional fall in shift, and compares the worst setup and
 hold slack with those of the sign-off, within 1 ps. The sign-off's slacks
-below are those of runs/14-release-1.0.1, and the hand-off SDC's own figures
-are those of ``make check-views`` in runs/14-release-1.0.1.
+below are those of runs/15-release-1.1, and the hand-off SDC's own figures
+are those of ``make check-views`` in runs/15-release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -211,23 +211,23 @@ are those of ``make check-views`` in runs/14-release-1.0.1.
    * - func
      - SS
      - setup, hold
-     - +58.268, +21.158 ps
-     - +58.268, +21.158 ps
+     - +48.602, +22.921 ps
+     - +48.602, +22.921 ps
    * - func
      - FF
      - setup, hold
-     - +346.302, +10.008 ps
-     - +346.302, +10.008 ps
+     - +308.012, +10.018 ps
+     - +308.012, +10.018 ps
    * - shift
      - SS
      - setup, hold
-     - +717.531, +21.158 ps
-     - +717.531, +21.158 ps
+     - +754.044, +22.921 ps
+     - +754.044, +22.921 ps
    * - shift
      - FF
      - setup, hold
-     - +830.445, +10.008 ps
-     - +830.445, +10.008 ps
+     - +848.906, +10.018 ps
+     - +848.906, +10.018 ps
 
 Outline, keep-out and the PLL
 -----------------------------
@@ -486,8 +486,8 @@ Budgets are maximum delays in ps outside the block, from ``func.sdc`` and
 
 Every budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. A top level that works to these budgets therefore balances
-its own registers on these interfaces to that arrival, 258.7 ps after the
-``core_clk`` pin at SS and 157.9 ps at FF (see Clocks). The
+its own registers on these interfaces to that arrival, 262.3 ps after the
+``core_clk`` pin at SS and 160.1 ps at FF (see Clocks). The
 port budgets leave no path from one port to another through the block, and
 every output comes straight from a register.
 
@@ -537,7 +537,7 @@ The static drop is held to 3% on each rail, measured from the block's supply
 pins (Specification, Power grid). The sign-off took the ten M9 straps of each
 rail as ideal supplies, so its figure holds only when the chip's grid feeds
 all of them. Each rail's drop was computed at the whole block's power on the
-workload run, 51.7 mW at 0.70 V (about 73.9 mA), spread over the instances as
+workload run, 49.4 mW at 0.70 V (about 70.6 mA), spread over the instances as
 the power analysis gave it.
 
 .. list-table::
@@ -548,21 +548,22 @@ the power analysis gave it.
      - VSS
      - Source
    * - Block's own static drop
-     - 0.78% (5.47 mV)
-     - 0.80% (5.59 mV)
-     - runs/14-release-1.0.1, whole sign-off run
+     - 0.77% (5.38 mV)
+     - 0.87% (6.06 mV)
+     - runs/15-release-1.1, whole sign-off run
    * - Worst point (um)
-     - (81.7, 64.5), at the root buffer of the ``core_clk`` register tree
-     - (76.8, 131.2), at the clock buffer of the tile 1 SRAMs
-     - runs/14-release-1.0.1, whole sign-off run
+     - (27.4, 131.5), at the clock buffer of the tile 0 SRAMs
+     - (131.2, 68.6), at a buffer of the ``core_clk`` register tree
+       (``clkbuf_4_14_0_core_clk_regs``)
+     - runs/15-release-1.1, whole sign-off run
    * - Share of the 3% left for the levels above
-     - 2.22%
-     - 2.20%
+     - 2.23%
+     - 2.13%
      - 3% less the block's figure
    * - Block power on the workload run, TT
-     - 51.7 mW, of which 39.2 mW in the SRAMs
+     - 49.4 mW, of which 39.2 mW in the SRAMs
      -
-     - runs/14-release-1.0.1, whole sign-off run
+     - runs/15-release-1.1, whole sign-off run
 
 The drop is analysed at TT, so the millivolts are taken at 0.70 V.
 
@@ -570,7 +571,7 @@ The specification asks for 4 mW for each active SRAM, with all six counted
 as active (Specification, Power grid). The sign-off adds the 4 mW to each
 SRAM on top of the SRAM's own Liberty power on the workload run, and the
 drop of each rail was computed with these sums. We read this from the
-sign-off's power, activity and IR files of runs/14-release-1.0.1 (whole
+sign-off's power, activity and IR files of runs/15-release-1.1 (whole
 sign-off run), which give the following.
 
 .. list-table::
@@ -595,32 +596,32 @@ sign-off run), which give the following.
      - 3.6%
      - 51.7% of ``core_clk``
    * - ``tile_buffer.tiles[0].parities[0].memory.memory``
-     - 2.998 mW
-     - 6.998 mW
+     - 3.005 mW
+     - 7.005 mW
      - 12.8%
      - 7.3%
      - every ``core_clk`` edge
    * - ``tile_buffer.tiles[0].parities[1].memory.memory``
-     - 2.996 mW
-     - 6.996 mW
+     - 3.001 mW
+     - 7.001 mW
      - 12.8%
      - 7.3%
      - every ``core_clk`` edge
    * - ``tile_buffer.tiles[1].parities[0].memory.memory``
-     - 3.002 mW
-     - 7.002 mW
+     - 3.008 mW
+     - 7.008 mW
      - 10.8%
      - 7.2%
      - every ``core_clk`` edge
    * - ``tile_buffer.tiles[1].parities[1].memory.memory``
-     - 2.997 mW
-     - 6.997 mW
+     - 3.010 mW
+     - 7.010 mW
      - 10.8%
      - 7.2%
      - every ``core_clk`` edge
    * - Six SRAMs
-     - 15.204 mW
-     - 39.204 mW
+     - 15.235 mW
+     - 39.235 mW
      -
      -
      -
@@ -630,12 +631,12 @@ The Liberty power of an SRAM is almost all internal power at its clock pin
 edge, carry nearly twice that of the gated coefficient tables. The arithmetic
 of the block's figure is as follows.
 
-- The power analysis gives 27.719 mW for all instances by their Liberty
-  views, of which 15.204 mW in the six SRAMs.
+- The power analysis gives 25.413 mW for all instances by their Liberty
+  views, of which 15.235 mW in the six SRAMs.
 - The sign-off adds 6 x 4 mW = 24.000 mW, so the SRAMs carry
-  15.204 + 24.000 = 39.204 mW (``macro_power_mw``).
-- The block has 27.719 + 24.000 = 51.719 mW (``power_mw``), and the IR runs
-  of both rails were given 51.719 mW in all.
+  15.235 + 24.000 = 39.235 mW (``macro_power_mw``).
+- The block has 25.413 + 24.000 = 49.413 mW (``power_mw``), and the IR runs
+  of both rails were given this power in all (49.4 mW in their logs).
 
 The workload run enables all six SRAMs, each of them both read and written.
 The activity is that of the bench run ``workload`` (6,721 ns), and ``ce_in``
@@ -687,7 +688,7 @@ delays.
 The insertion delays below come from the project's clock report
 (``flow/scripts/clock_report.tcl``, written to
 ``build/flow/reports/final/clocks.txt`` by the final stage) of release
-1.0.1's build. An arrival is taken midway between the early and late rising
+1.1's build. An arrival is taken midway between the early and late rising
 edge, from the clock port to each register's clock pin.
 
 .. list-table::
@@ -703,34 +704,34 @@ edge, from the clock port to each register's clock pin.
    * - ``core_clk``
      - SS
      - 4,338
-     - 258.7 ps
-     - 227.9 ps
-     - 296.3 ps
-     - 68.4 ps
+     - 262.3 ps
+     - 241.5 ps
+     - 285.3 ps
+     - 43.8 ps
    * - ``core_clk``
      - FF
      - 4,338
-     - 157.9 ps
-     - 142.1 ps
-     - 192.9 ps
-     - 50.9 ps
+     - 160.1 ps
+     - 143.3 ps
+     - 180.7 ps
+     - 37.4 ps
    * - ``ring_clk``
      - SS
      - 230
-     - 112.5 ps
-     - 108.4 ps
-     - 115.8 ps
-     - 7.4 ps
+     - 173.4 ps
+     - 159.9 ps
+     - 185.0 ps
+     - 25.1 ps
    * - ``ring_clk``
      - FF
      - 230
-     - 67.5 ps
-     - 63.8 ps
-     - 70.8 ps
-     - 7.0 ps
+     - 104.6 ps
+     - 93.9 ps
+     - 112.8 ps
+     - 18.9 ps
 
-The six SRAM clock pins lie within 24.5 ps of the ``core_clk`` mean at SS and
-20.0 ps at FF (same report).
+The six SRAM clock pins lie within 17.3 ps of the ``core_clk`` mean at SS and
+17.1 ps at FF, all of them before it (same report).
 
 The same report gives the first register behind each input port and ahead
 of each output port, by port group, with the same arrival.
@@ -744,32 +745,32 @@ of each output port, by port group, with the same arrival.
      - Arrival at FF
    * - ``tile_valid``, ``tile_tag``, ``tile_data``
      - 261
-     - 269.5 to 296.3 ps
-     - 164.3 to 192.6 ps
+     - 252.4 to 271.3 ps
+     - 155.5 to 171.1 ps
    * - ``tile_ready``
      - 1
-     - 278.5 ps
-     - 174.5 ps
+     - 262.3 ps
+     - 163.7 ps
    * - ``out_ready``
      - 3
-     - 262.6 to 262.7 ps
-     - 158.8 to 158.9 ps
+     - 253.6 ps
+     - 154.4 ps
    * - ``out_valid``, ``out_data``
      - 79
-     - 256.8 to 263.3 ps
-     - 155.5 to 161.2 ps
+     - 253.6 to 263.2 ps
+     - 153.7 to 157.0 ps
    * - ``core_rst_n``
      - 1
-     - 254.4 ps
-     - 153.0 ps
+     - 253.6 ps
+     - 155.2 ps
    * - ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_update``
-     - 220
-     - 108.4 to 115.8 ps
-     - 63.8 to 70.8 ps
+     - 116
+     - 172.7 to 185.0 ps
+     - 102.9 to 112.8 ps
    * - ``ring_out``
      - 1
-     - 111.1 ps
-     - 65.0 ps
+     - 177.3 ps
+     - 107.2 ps
 
 The sign-off's port skew is the largest distance of a port register from the
 mean. Its limit is 47.05 ps for ``core_clk`` in func and 500 ps otherwise.
@@ -783,28 +784,34 @@ mean. Its limit is 47.05 ps for ``core_clk`` in func and 500 ps otherwise.
      - FF
      - Source
    * - Port skew, ``core_clk``
-     - 37.6 ps
-     - 35.0 ps
-     - 34.7 ps
-     - runs/14-release-1.0.1, whole sign-off run (the port registers of the
-       clock report give the same at SS and FF)
+     - 19.7 ps
+     - 16.3 ps
+     - 17.5 ps
+     - runs/15-release-1.1, whole sign-off run
    * - Port skew, ``ring_clk``
-     - 4.1 ps
-     - 3.4 ps
-     - 3.7 ps
-     - runs/14-release-1.0.1, whole sign-off run
+     - 11.6 ps
+     - 9.6 ps
+     - 8.1 ps
+     - runs/15-release-1.1, whole sign-off run
    * - Clock-pin slew
      -
-     - 36.7 ps (at most 60)
+     - 53.3 ps (at most 60)
      -
-     - runs/14-release-1.0.1, whole sign-off run
+     - runs/15-release-1.1, whole sign-off run
 
-The tile input registers are the latest on the tree, up to 37.6 ps after the
-mean at SS. An input path from the top level therefore gains that much for
-setup and loses it for hold. The block's own hold timing includes this with
-the minimum input delay of 0. After the block's hold repair every port input
-has at least 10 ps of hold at FF, and the thinnest margin of the block is
-+10.0 ps at FF (runs/14-release-1.0.1).
+At every corner the sign-off's worst ``core_clk`` port register is a scan
+chain end, which the port table above does not list. It is
+``lanes[0].window_extract.samples[286]$_DFF_P_``, the first flip-flop of
+chain 0, at SS, and ``lanes[0].window_extract.p1_select[27]$_DFF_P_``, the
+last of chain 1, at TT and FF.
+
+The tile input registers lie from 9.9 ps before to 9.0 ps after the mean at
+SS. An input path whose register lies after the mean gains that time for setup
+and loses it for hold, and one whose register lies before the mean does the
+reverse. The block's own hold timing includes this with the minimum input
+delay of 0. After the block's hold repair every port input has at least 10 ps
+of hold at FF, and the thinnest margin of the block is +10.0 ps at FF
+(runs/15-release-1.1).
 
 Resets
 ------
@@ -884,19 +891,19 @@ mod 2`` of beat ``floor(k / 2)``, and the beats of a job leave in order.
      - Source
    * - Latency, point in P0 to its output beat
      - 9 ``core_clk`` cycles (limit 14)
-     - Bench run ``latency``, runs/14-release-1.0.1 whole sign-off run
+     - Bench run ``latency``, runs/15-release-1.1 whole sign-off run
    * - Last sample beat taken at edge ``a`` to the first point's beat,
        segment of at most 512 beats, job started, prefetch queue empty,
        ``out_ready`` high
      - presented from edge ``a + 14`` (front delay of 5 plus the 9)
      - Interface, Throughput and latency, with the bench figure of
-       runs/14-release-1.0.1
+       runs/15-release-1.1
    * - Sustained rate
      - 100% of one point per lane per cycle
-     - Bench run ``workload``, runs/14-release-1.0.1 whole sign-off run
+     - Bench run ``workload``, runs/15-release-1.1 whole sign-off run
    * - Rate with ``out_ready`` low in 25% of cycles
      - 100.063% of three quarters, bit-exact
-     - Bench run ``stalls``, runs/14-release-1.0.1 whole sign-off run
+     - Bench run ``stalls``, runs/15-release-1.1 whole sign-off run
 
 A segment longer than 512 beats waits for its first 512 beats before its first
 points (Interface, Throughput and latency). Each cycle with ``out_ready`` low
@@ -907,14 +914,15 @@ Scan
 ----
 
 Every flip-flop is on one of nine chains, each with its own ``scan_in`` and
-``scan_out`` port. The chains never mix clocks and are stitched in placement
-order. The scan flip-flops have only a QN output, so a chain of odd length
-inverts its data from ``scan_in`` to ``scan_out``. The lengths come from the
-scan-swap report of the signed-off database
-(``build/flow/reports/scan_chains.txt``), which equals that of release 1.0.
-The 4,568 flip-flops in all are those that the project's scan shift check
-moved a pattern through on the final netlist of release 1.0
-(runs/13-signoff).
+``scan_out`` port. The chains never mix clocks. Each chain is stitched in
+placement order and, once the clock tree is built, stitched again leaf by leaf
+of the tree, keeping its flip-flops and its first and last. The scan
+flip-flops have only a QN output, so a chain of odd length inverts its data
+from ``scan_in`` to ``scan_out``. The lengths come from the scan-swap report
+of release 1.1's build (``build/flow/reports/scan_chains.txt``), which the
+restitching leaves true. The 4,568 flip-flops in all are those that the
+project's scan shift check moved a pattern through on the final netlist of
+release 1.1 (runs/15-release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -946,7 +954,7 @@ inputs have no effect and ``scan_out`` is undefined.
 
 The top level may connect each chain to its own scan pins or join chains of
 the same clock end to end. Chain 8 should join a ``core_clk`` chain only
-through a lock-up latch, because the two trees differ by about 146 ps at SS
+through a lock-up latch, because the two trees differ by about 89 ps at SS
 (clock report above). An odd count of inverting chains in a joined chain
 inverts its data.
 
@@ -954,10 +962,11 @@ Known limits
 ------------
 
 - Nothing stands in ``signoff/pending``. The block's thinnest timing
-  margins are +58.3 ps of setup at SS, on the tile port's ``read_pair``
-  cone, and +10.0 ps of hold at FF (runs/14-release-1.0.1). The hold margin
-  is the repair's own 10 ps; flat chip-level timing has read hold inside a
-  block 4 to 6 ps lower than the block alone, which that margin covers.
+  margins are +48.6 ps of setup at SS, at the enable of the clock gate
+  ``row_prefetch.queue_gate_2``, and +10.0 ps of hold at FF
+  (runs/15-release-1.1). The hold margin is the repair's own 10 ps; flat
+  chip-level timing has read hold inside a block 4 to 6 ps lower than the
+  block alone, which that margin covers.
 - The SRAM has a typical-only view. Every SRAM path in the sign-off's slack
   is an estimate, as are the SRAMs' 4 mW each and with them the power and the
   IR drop. The SRAMs have no layout, so the sign-off's DRC and LVS took them
@@ -966,14 +975,14 @@ Known limits
   timing at their index points, and ``make check-views`` compares them there
   only. Between the points the top level's interpolation has that 0.5 ps as
   its margin (Instance, views and corners).
-- DRC found no violation in the rules it judges, but reported 30,059 markers
-  in 16 rules that stock blocks break too, and did not judge them. The deck
+- DRC found no violation in the rules it judges, but reported 30,423 markers
+  in 17 rules that stock blocks break too, and did not judge them. The deck
   ran on 62 of the die's 308 windows. The markers are via rules
   ``V7.M8.AUX.2``, ``V4.M5.AUX.2``, ``V6.M7.AUX.2``, ``V2.M3.AUX.2`` and
-  ``V5.M6.AUX.2`` (24,765), metal spacing on M1, M4 and M5 (2,895),
-  ``LIG.S.4-5`` (1,818), ``V1.S.4`` (356), ``LIG.LISD.S.7`` (176), ``V0.S.1``
-  (47) and ``GATE.ACTIVE.S.4`` (2), all in runs/14-release-1.0.1. A
-  chip-level run of the kit's deck will show them.
+  ``V5.M6.AUX.2`` (24,800), metal spacing on M1, M4 and M5 (2,977),
+  ``LIG.S.4-5`` (1,982), ``V1.S.4`` (420), ``LIG.LISD.S.7`` (176), ``V0.S.1``
+  (54), ``GATE.S.1`` (11) and ``GATE.ACTIVE.S.4`` (3), all in
+  runs/15-release-1.1. A chip-level run of the kit's deck will show them.
 - The kit has no antenna rules and no LVS deck. The sign-off traced the
   GDS's metal and vias to the cells' pins and extracted no device.
 - One RC corner serves SS and FF.
@@ -995,18 +1004,20 @@ Known limits
 What was read and what was not
 ------------------------------
 
-We read the LEF and the DEF of the signed-off database (pins, obstructions,
-supply straps, rows, blockages and macro placements), the tables and arcs of
-its Liberty views, the final stage's clock report, the scan-swap report, the
-reference registers of the four hand-off SDC files, the power grid and
-floorplan scripts, the locked limits, ``signoff/pending``, and the report of
-the whole sign-off run with its timing, power, activity, IR and DRC files.
-The LEF equals that of release 1.0 byte for byte, and the outline, keep-out,
-pin and supply strap figures above were checked against it and the DEF. The
-project's view checks (``make check-views``) read the abstract against the
-pin plan, route every pin from a test top level, load each Liberty file in
-OpenSTA and Yosys, compare its arcs with the final netlist's own timing, and
-time each mode from the hand-off SDC against the sign-off's slacks. Their
-figures for these views are those of runs/14-release-1.0.1. We did not open
-the GDS in a viewer beyond the layout picture, and did not time the block
-inside a real top level.
+For release 1.1 we read the final stage's summary, clock report and worst
+setup and hold paths, the scan-swap report, the reference registers of the
+four hand-off SDC files, ``signoff/pending``, the log of the project's scan
+shift check on the final netlist, and the report of the whole sign-off run
+with its timing, power, activity, IR and DRC files. The LEF of
+release 1.1 equals that of release 1.0.1 byte for byte, and the die, core and
+keep-out areas of the final stage and of the sign-off's placement check match
+the outline above. The outline, keep-out, pin and supply strap figures were
+checked against that LEF and the DEF of release 1.0.1 (runs/14-release-1.0.1).
+For this note we did not read the DEF of release 1.1 or the tables and arcs of
+its Liberty views. The project's view checks (``make check-views``) read the
+abstract against the pin plan, route every pin from a test top level, load
+each Liberty file in OpenSTA and Yosys, compare its arcs with the final
+netlist's own timing, and time each mode from the hand-off SDC against the
+sign-off's slacks. Their figures for these views are those of
+runs/15-release-1.1. We did not open the GDS in a viewer beyond the layout
+picture, and did not time the block inside a real top level.

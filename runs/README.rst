@@ -199,6 +199,66 @@ are for routed runs only. Area is standard-cell area without taps, in um2.
      - 39,876
      - 5,375
      - 14-release-1.0.1
+   * - Clock gating in synthesis (run 1), clock-tree stage
+     - global route, stopped
+     - +1.9 (estimate)
+     - 0
+     - +9.9 (estimate)
+     - not routed
+     - not routed
+     - 39,038
+     - 5,243
+     - 15-release-1.1
+   * - Clock-tree stage trials from placed databases (runs 2 to 6)
+     - clock tree
+     - +1.9 to +11.5 (estimate)
+     - 0
+     - +8.5 to +10.0 (estimate)
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - 15-release-1.1
+   * - Hold repair on the global route only (run 7)
+     - global route, stopped
+     - not read
+     - not read
+     - -4.9 (estimate)
+     - 0 before repair
+     - not routed
+     - not read
+     - not read
+     - 15-release-1.1
+   * - Gating, stitches by leaf, delay cells (run 8)
+     - GDS
+     - -2.2
+     - -2.2
+     - +10.2
+     - 0
+     - 0
+     - 37,342
+     - 5,156
+     - 15-release-1.1
+   * - Run 8 with the gates' branches balanced (run 9)
+     - global route
+     - +7.9 (estimate)
+     - 0
+     - +15.0 (estimate)
+     - 0
+     - not routed
+     - 37,190
+     - 5,141
+     - 15-release-1.1
+   * - Sign-off from a clean clone, release 1.1 (run 10)
+     - GDS
+     - +48.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 37,200
+     - 5,142
+     - 15-release-1.1
 
 Records of checks that are not flow runs: 07-surviving-mutants (bounded
 proofs that mutants 3 and 102 change nothing that the lanes receive),
