@@ -19,34 +19,36 @@ design.
 
 ## Targets
 
-Every figure comes from `make signoff` on a clean clone of commit 518e697,
-whose build folder started empty (runs/14-release-1.0.1), unless its source
-says otherwise. The RTL is that of commit 81c9aa5.
+Every figure comes from `make signoff` on a clean clone of commit
+1358904, whose build folder started empty (runs/15-release-1.1), unless
+its source says otherwise. The RTL is that of commit 81c9aa5.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup slack, func, SS with extracted parasitics | >= 0 | +58.3 ps | signoff slack |
-| Hold slack, func and shift, FF | >= 0 | +10.0 ps in both modes (+21.2 ps at SS) | signoff slack |
-| Setup slack, shift, SS, and the crossings' maximum delays | >= 0 | +718 ps (job word crossing, 941 ps bound) | signoff slack |
-| Port budgets (tile 423 ps, out 376 ps, ring 5 ns), skew at port registers | in the SDC | met; port skew 37.6 ps at SS (at most 47) | signoff sdc, clocks |
-| Clock-pin slew at TT | <= 60 ps | 36.7 ps | signoff clocks |
-| Slew, capacitance and fanout at every pin | Liberty's limits | 0 pins over; worst slew 272 ps against 320 at SS | signoff electrical |
+| Setup slack, func, SS with extracted parasitics | >= 0, and at least the 28 ps of uncertainty since release 1.1 | +48.6 ps (`ready_registered` into the enable of `row_prefetch.queue_gate_2`) | signoff slack |
+| Hold slack, func and shift, FF | >= 0, and the 10 ps margin of runs/10 | +10.0 ps in both modes (+22.9 ps at SS) | signoff slack |
+| Setup slack, shift, SS, and the crossings' maximum delays | >= 0 | +754 ps (job word crossing, 941 ps bound) | signoff slack |
+| Port budgets (tile 423 ps, out 376 ps, ring 5 ns), skew at port registers | in the SDC | met; port skew 19.7 ps at SS (at most 47) | signoff sdc, clocks |
+| Clock-pin slew at TT | <= 60 ps | 53.3 ps | signoff clocks |
+| Slew, capacitance and fanout at every pin | Liberty's limits | 0 pins over; worst slew 259 ps against 320 at SS | signoff electrical |
 | A buffer at each switching port | every port | met | signoff electrical |
-| SLVT share of cells | <= 32% | 0.10% (40 of 39,876 cells) | own check, runs/14-release-1.0.1 |
-| Static IR drop per rail | <= 3% | 0.78% VDD, 0.80% VSS | signoff ir |
+| SLVT share of cells | <= 32% | 0.16% (59 of 37,200 cells) | own check, runs/15-release-1.1 |
+| Static IR drop per rail | <= 3% | 0.77% VDD, 0.87% VSS | signoff ir |
 | DRC, LVS, routing | no violation | 0 violations (deck on 62 of 308 windows), clean, 0 | signoff drc, lvs, routing |
-| Utilization at floorplan | 54% of the core less the keep-out | 54.00% (49.49% of the whole core) | floorplan stage and check_floorplan |
+| Utilization at floorplan | 54% of the core less the keep-out, set at RTL freeze | 53.03% (48.61% of the whole core) in release 1.1, the outline of 54.00% kept | floorplan stage |
 | Die outline | at most 28,284 um2, fixed at RTL freeze | 211.194 x 133.920 um, 28,283.1 um2 | signoff goals, placement |
-| Placed cells | about 40,000 (plan estimate about 46,000) | 39,876 plus taps and fill | final stage, runs/14-release-1.0.1 |
+| Placed cells | about 40,000 (plan estimate about 46,000) | 37,200 plus taps and fill (39,876 in release 1.0.1) | final stage, runs/15-release-1.1 |
 | Latency, position to output beat | <= 14 cycles | 9 | bench run latency |
 | Sustained rate | >= 99% of one point per lane per cycle | 100% | bench run workload |
 | Rate with out_ready low 25% of cycles | 99% to 101% of three quarters | 100.063%, bit-exact | bench run stalls |
 | Output skid | <= 2 beats | two-entry queue; a third beat fails the bench | bench, tests/unit |
 | Coverage (lines, branches) | >= 90% | 100%, 100% | signoff coverage |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors bounded-checked (runs/07) | signoff mutants, runs/07 |
-| Power on the workload run, TT | estimate | 51.7 mW | signoff power |
-| Timing models against the derated database | no arc optimistic, within 3 ps | 0.44 to 0.53 ps on the safe side, every arc | check-views, runs/14-release-1.0.1 |
-| Hand-off SDC against the sign-off, each mode and corner | within 1 ps | 0.000 ps apart in setup and hold, func and shift at SS and FF | check-views, runs/14-release-1.0.1 |
+| Power on the workload run, TT | estimate | 49.4 mW, 39.2 mW of it in the SRAMs | signoff power |
+| Block's own power on the workload run, TT, `power_mw - macro_power_mw` | at most 11.25 mW since release 1.1 (goal) | 10.178 mW (12.515 mW in release 1.0.1) | signoff power, goals; runs/15-release-1.1 |
+| Hold buffers | at most 1,070 since release 1.1 | 974 (2,130 in release 1.0.1) | final stage, runs/15-release-1.1 |
+| Timing models against the derated database | no arc optimistic, within 3 ps | 0.46 to 0.54 ps on the safe side, every arc | check-views, runs/15-release-1.1 |
+| Hand-off SDC against the sign-off, each mode and corner | within 1 ps | 0.000 ps apart in setup and hold, func and shift at SS and FF | check-views, runs/15-release-1.1 |
 
 The planned size was about 46,000 placed cells. The first synthesis at
 LANES = 2, with the six SRAMs of the plan, gave 39,055 cells, and hold repair
@@ -56,30 +58,27 @@ reach a count.
 
 ## Status
 
-The block is signed off. `make signoff` on commit 518e697, in a clean clone
-whose build folder started empty (the flow ran there from commit 01fbbb4, and
-no stage input changed after it), gave SIGNOFF PASS for `maggiore`, and the
-project's own checks (`make own-checks`) and view checks (`make check-views`)
-passed on the same final database (runs/14-release-1.0.1). The RTL is frozen
+The block is signed off at release 1.1. `make signoff` on commit
+1358904, in a clean clone whose build folder started empty, gave SIGNOFF
+PASS for `maggiore` with the power goal in, and the project's own checks and
+view checks passed on the same final database (runs/15-release-1.1). The flow
+ran there from commit eb8ea1e; the hold rounds' script changed in d181b5e and
+the clock stage came in 1ad09df while that build was still routing, so the
+build went on from those commits at the stages that they changed, and no
+input of an earlier stage changed. The first `make signoff`, on commit
+c83feae, failed one failure demonstration of the view checks on its expected
+text; commit 1358904 mends the rule (runs/15-release-1.1). The RTL is frozen
 at commit 81c9aa5, with the outline of the table above. Nothing stands in
 signoff/pending.
-
-A build repeats. Two clones with empty build folders gave the same digests at
-every stage, and the same final database, 131a4beea529b93e3550ddb8686bc1c5,
-that another machine of this kind built from release 1.0. Release 1.0 did not
-repeat: its global-route stage, at four threads, gave one net other guides in
-2 of 9 runs from the same tree, and the routed database then differed from
-the first iteration of detailed routing on. That stage now runs on one thread
-(runs/14-release-1.0.1). Only this machine was at hand for the rebuilds of
-release 1.0.1; the other machine's build enters by its md5 sums.
 
 Known limits, each written down where it applies:
 
 - The two surviving mutants are shown equivalent at what the lanes receive
   by bounded checks over one job (20 and 19 cycles, runs/07), not by an
   unbounded proof.
-- The sign-off's DRC deck ran on 62 of the die's 308 windows, and 30,059
-  markers lie in 16 rules that stock blocks break, which it does not judge.
+- The sign-off's DRC deck ran on 62 of the die's 308 windows, and
+  30,423 markers lie in 17 rules that stock blocks break, which it does not
+  judge.
 - Paths through the SRAMs, the SRAM power and the IR drop rest on the
   typical-only SRAM view and are estimates.
 - The cause of the global router's variation at four threads was not found
@@ -89,6 +88,20 @@ Known limits, each written down where it applies:
   eight threads as in release 1.0 (runs/14-release-1.0.1).
 - The timing models are characterized with 20 ps at the clock ports, and
   checked at 5, 20 and 80 ps and 1, 10 and 30 fF only.
+- Release 1.1's rebuild repeating was not measured: only one clean build of
+  it was made.
+- The free registers sit behind seven delay buffers at the root of the tree,
+  and the setup of the routed database rests on threshold swaps made after
+  routing (runs/15-release-1.1). The global-route estimate no longer bounds the
+  routed setup from below.
+- Balancing the gates' branches takes about 20 minutes, and the gates crowd
+  onto the same tree nets from one pass to the next.
+- Synthesis merged the copies of each reset that the RTL asks to keep apart
+  (seven on `core_clk`, two on `ring_clk`) into one flip-flop, leaving
+  buffers with no load on the dropped copies. Release 1.0 had the same netlist
+  in this respect; it was found by the power split.
+- The power split shares a logic cell equally among the units of its fan-out
+  cone, and names a unit for about 900 flip-flops from a fixed list.
 
 ## Release 1.0
 
@@ -131,6 +144,38 @@ little: setup +58.3 ps against +56.9, hold +10.0 ps against +10.1, 39,876
 cells against 39,886. The RTL, the floorplan and the constraints did not
 change.
 
+## Release 1.1
+
+Release 1.1 is commit 1358904. On a clean clone of it, with build/ linked
+to an empty folder, `make signoff` gave
+`SIGNOFF PASS maggiore: 30 passed; not applicable: frozen, antenna, levels, faults`, with `PASS own checks` and `PASS view checks`, and
+`signoff run signoff/maggiore.toml --release` gave
+`SIGNOFF PASS maggiore: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/15-release-1.1). It keeps the RTL, the outline,
+the floorplan and the constraints of release 1.0.1, and takes back power and
+hold buffers:
+
+- Synthesis gates every set of eight or more flip-flops with one enable behind
+  an ICG, whose test enable is `scan_en` as on the RTL's gates: 1,583
+  flip-flops behind 20 new gates, and 95% of all flip-flops behind a gate.
+- After the clock tree is built, each scan chain is stitched again leaf by
+  leaf of the tree, with the same flip-flops and the same ends.
+- Each clock gate's branch is moved on the tree until its registers' mean
+  arrival lies within 5 ps of the mean of all registers.
+- Hold repair uses the kit's delay cells (HB1xp67 to HB4xp67), which the
+  platform bars elsewhere.
+- The first hold round on the routed database repairs setup to 40 ps by
+  threshold swaps, and a new stage splits clock leaves whose flip-flops' slew
+  reads over the limit at TT.
+- `make power-route` judges a routed database by the sign-off's power check,
+  and `make power-split` splits that power by cell role and by unit.
+
+The block's own power on the workload run at TT, `power_mw - macro_power_mw`,
+is 10.178 mW against 12.515 mW in release 1.0.1 (18.7% less; `power_mw` 49.41
+mW). The final database holds 974 hold buffers against 2,130 and 37,200 cells
+(5,142.5 um2) against 39,876 (5,375.5 um2). Setup at SS is +48.6 ps and hold at
+FF +10.0 ps. runs/15-release-1.1 splits the power by cell role and by unit and
+records each attempt, the failed ones too.
+
 ## Layout of the repository
 
 | Path | Contents |
@@ -166,7 +211,9 @@ placed database.
 
 `make place` builds the placed database alone. `make final` goes on through
 the clock tree, global and detailed routing, the two hold repair rounds on
-the routed database and the final stage with its GDS. `make views` writes the
+the routed database (the first also repairs setup by threshold swaps), the
+clock stage that splits clock leaves with too much slew at TT, and the final
+stage with its GDS. `make views` writes the
 hand-off views under build/views: GDS, LEF abstract, late and early Liberty at
 SS and FF for func and shift, netlist, SPEF and an SDC for each mode and
 corner. `make signoff` runs the whole sign-off command, the project's own
@@ -177,5 +224,9 @@ every stage: 4 (`THREADS`), 1 for global routing and the routed database's
 extraction (`REPAIR_THREADS`) and 8 for detailed routing and the hold rounds
 (`ROUTE_THREADS`). At these counts two rebuilds here gave the same databases,
 and build/flow/reports/digests.txt of two builds can be compared with diff. A
-rebuild to GDS takes about 2 hours on this machine and peaks at 18 GB.
+rebuild to GDS took about 3 hours on this machine for release 1.1 (release
+1.0.1 took 2 hours and peaked at 18 GB). `make power-route` runs the sign-off's
+power check on the routed database, where ideas are judged, and `make
+power-split` splits a sign-off power report by cell role and by unit (`make
+power-split-fails` shows it rejecting a map that lacks one instance).
 
