@@ -90,10 +90,12 @@ function:
 	signoff run signoff/maggiore.toml -j $(THREADS) --out build/signoff/function --only $(FUNCTION_CHECKS)
 
 # CONTINUOUS INTEGRATION
-# The flow runs through placement only; routing and the whole sign-off take hours and run under make signoff.
+# The flow runs through placement only, and the ECO level through the synthesis of its patched RTL; routing
+# and the whole sign-off take hours and run under make signoff.
 ci:
 	@passed=0; failed=0; failures=""; \
-	for step in model-test function place check_floorplan check_floorplan_fails early; do \
+	for step in model-test function place check_floorplan check_floorplan_fails early \
+	  eco1-model-test eco1-function eco1-early; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
@@ -103,19 +105,43 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-# The whole run of the sign-off command on the final layout, then the project's own scripts on the final netlist.
-.PHONY: signoff
-signoff: final views digests
+# The whole run of the sign-off command on both levels' final layouts, then the project's own scripts on
+# each final netlist and the checks of each level's views. The base's databases are hashed again after the
+# ECO has run beside them.
+SIGNOFF_THREADS ?= $(THREADS)
+
+.PHONY: signoff base-unchanged base-unchanged-fails
+signoff: final views digests eco1-final eco1-views
 	@status=0; \
-	signoff run signoff/maggiore.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory base-unchanged base-unchanged-fails || status=1; \
+	signoff run signoff/maggiore.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/maggiore_eco1.toml -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FLOW)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-check-views || status=1; \
+	$(MAKE) --no-print-directory base-unchanged || status=1; \
 	exit $$status
+
+base-unchanged:
+	@python3 signoff/scripts/base_unchanged.py --flow $(FLOW) --reports $(FLOW)/reports --stages $(STAGES)
+
+# A copy of the digest reports in which the placed database's recorded digest is one digit off.
+base-unchanged-fails:
+	@rm -rf build/own_checks/damaged/digests && mkdir -p build/own_checks/damaged/digests
+	@cp -r $(addprefix $(FLOW)/reports/,$(STAGES)) build/own_checks/damaged/digests/
+	@sed -i -E '/^file md5 /{s/^file md5 [0-9a-e]/file md5 f/;t;s/^file md5 f/file md5 0/}' \
+	  build/own_checks/damaged/digests/place/md5.txt
+	@! cmp -s build/own_checks/damaged/digests/place/md5.txt $(FLOW)/reports/place/md5.txt
+	@$(call rejects,python3 signoff/scripts/base_unchanged.py --flow $(FLOW) --reports build/own_checks/damaged/digests \
+	  --stages $(STAGES) --label damaged,build/own_checks/damaged/digests.log,^FAIL damaged unchanged: 1 faults.*no longer has the digest,base unchanged)
 
 include flow/backend.mk
 include signoff/checks.mk
 include signoff/views.mk
 include flow/power.mk
+include eco/eco1/eco1.mk
+include signoff/eco1_checks.mk
 
 # PICTURES
 # The placed layout picture of the README; a committed file, rebuilt by this rule.

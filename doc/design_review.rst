@@ -3,7 +3,11 @@ Maggiore-IZE design review
 
 The plan was reviewed by working concrete cases through it. Findings 1 to 7
 come from the plan's review and findings 8 to 11 from a second review of the
-plan. Every fix is in Specification or Interface.
+plan. Findings 12 to 17 come from the review of ECO 1's plan for release 1.2.
+Its first plan put a sticky status bit in bit 111 of the ring's read-back
+word, and findings 14, 15 and 17 apply to that plan alone. Every fix is in
+Specification or Interface, and those of ECO 1 are described in
+Specification, ECO 1.
 The results of the tests and runs named here are recorded in ``runs/``.
 
 .. list-table::
@@ -126,3 +130,66 @@ The results of the tests and runs named here are recorded in ``runs/``.
        control).
      - A directed section of a bench run that holds ``out_ready`` low after a
        go
+   * - 12
+     - An existing register or port whose function changes is not patched.
+       Copying only the new registers and their cones left bit 111 at 0 after
+       a clipped job. In the revised plan the same holds for ``out_data[14]``
+       and ``out_data[62]``, which stay driven by their tie cells.
+     - serious
+     - The ECO stage takes every register and port whose function differs
+       between the start netlist and ``files.synth``, matched by name, and
+       replaces its cone.
+     - The ``equiv`` and ``rtl`` checks of ``maggiore_eco1``, and bench run
+       ``clipping``, which sees bit 14 set on a saturated point in both slots
+   * - 13
+     - The frozen synthesis script overwrites the base's build. Its settings
+       put the flow folder at ``build/flow``, so synthesising the patched RTL
+       from the project root replaces ``build/flow/synth.v``, the base level's
+       ``files.synth``. A reused final stage would overwrite
+       ``build/flow/final.odb``, the ``[frozen]`` start, after which the
+       ``[frozen]`` check compares the ECO with itself. Make's input digests
+       do not move, so nothing notices.
+     - serious
+     - The frozen scripts run unchanged in a root of their own under the
+       build folder (``build/eco1``), and the ECO level's files point there.
+     - ``make signoff``, which compares the base's stage digests before and
+       after the ECO and signs off both levels in one run
+   * - 14
+     - In the first plan a ring reset clears the status synchronizer. After a
+       clipped job, a ring reset that ends at edge ``j`` gives updates at
+       ``j + 2`` and ``j + 3`` that read bit 111 as 0 while the core's flag is
+       still 1, and in mid-job they read ``busy`` low while the job runs.
+     - serious
+     - The revised plan adds no ring status bit, so the case of bit 111 does
+       not arise. The ring and its status bits are as in release 1.1.
+     - Bench runs ``ring_reset`` and ``both_resets``, unchanged, on the ECO's
+       RTL and netlists
+   * - 15
+     - In the first plan a queued go clears the previous job's flag before any
+       update can read it. Job A saturates, job B's go is written while A
+       runs, and ``busy`` stays high from A into B through the handshake's
+       pending time, so the first read of ``busy`` low returns B's flag.
+       Streaming jobs back to back is the normal use, so the flag could not
+       say which window clipped.
+     - serious
+     - The clip bit travels with each point in its output beat (Interface,
+       Output beats).
+     - Bench run ``clipping``, with back-to-back jobs, both kernels,
+       saturated and clean points in both slots and ``out_ready`` dropped on
+       a random 25% of cycles, bit-exact against the model
+   * - 16
+     - The hand-off views of the two levels conflict. The arcs of the newly
+       switching outputs change, so the ECO's Liberty committed over release
+       1.1's would fail the base level's comparison of its views.
+     - minor
+     - The ECO level commits its views in a folder of its own
+       (``views/eco1/``), checked by its own rebuilt entries.
+     - ``make signoff``, in which both levels pass their rebuilt views in one
+       run
+   * - 17
+     - In the first plan a core reset in mid-job races the status flag's clear
+       against ``busy``, and the two-cycle ordering margin before
+       ``job_running`` falls is exact.
+     - minor
+     - None needed. Both cases are gone with the status bit.
+     - No test beyond the existing reset runs

@@ -16,13 +16,59 @@ folder (md5 8f42fce4661d9a2e78d4764ab42d05b9), so the views and every figure
 below can be made again from the repository. A second build, which would show
 that the database repeats, was not made.
 
+Release 1.2 adds a clip bit to every output point (ECO 1). It is a functional
+ECO on release 1.1's routed database and is signed off as a level of its own,
+``maggiore_eco1`` (Specification, ECO 1). Release 1.2 below gives what it
+changes for the top level. The ECO's own figures are in runs/16-release-1.2
+and are not repeated here.
+
+Release 1.2
+-----------
+
+The ECO keeps the outline, the pins, the supply grid, the placement and the
+clock tree of release 1.1. For the top level the changes are these:
+
+- ``out_data[14]`` and ``out_data[62]`` now switch. They carry the clip bit
+  of slots 0 and 1 (Interface, Output beats), come from the output queue's
+  registers ``out_data[14]`` and ``out_data[62]``
+  through port buffers instead of tie cells, and have timing arcs in the
+  ECO's models. Their budget is that of the other ``out_data`` bits.
+- The LEF is unchanged, so the block's placement and the top level's
+  routing around it stay as for release 1.1.
+- The ECO changes base layers as well as metal, because the base holds no
+  spare cells. The GDS of release 1.2 replaces that of release 1.1 whole.
+- The sign-off's allowance for constant outputs no longer covers
+  ``out_data[14]`` and ``out_data[62]``. In the ECO level it covers only
+  slots 2 and 3 (``out_data[96]`` to ``out_data[191]``).
+- The new flip-flops are scan flops in the nearest ``core_clk`` chains, so
+  those chains are longer than in the table under Scan. A chain whose length
+  changes from even to odd, or back, changes its polarity at ``scan_out``.
+  The chain lengths of release 1.2 are in runs/16-release-1.2.
+
+The ports, budgets, resets, clocks, ring, scan ports, latency and rates do
+not change, and no crossing is added. The clip bit moves through the output
+queue with its slot, so flow control is as for release 1.1.
+
+The top level takes the ECO's views. Its LEF and functional Liberty files are
+committed in ``views/eco1/``, and ``make views`` of the ECO level writes them
+with the GDS, netlist, SPEF, SDC and shift models into ``build/eco1/views``.
+They are the ones to use once the ECO level is signed off. Release 1.1's
+views in ``views/`` and ``build/views`` stay those of the base level. They
+have no arc on ``out_data[14]`` or ``out_data[62]``, so a top level that timed
+release 1.2 with them would leave those two outputs untimed. The ECO's
+reference registers, timing margins, port skew, clock-pin slew, power and
+static drop are in runs/16-release-1.2, and the tables of this note give
+those of release 1.1.
+
 Instance, views and corners
 ---------------------------
 
 ``make views`` writes the hand-off views from the final database into
 ``build/views``. The LEF and the four functional Liberty files are also
 committed under ``views/``, and every whole sign-off run checks that the
-committed copies equal the ones just built.
+committed copies equal the ones just built. The views of release 1.2 are
+written into ``build/eco1/views`` and committed under ``views/eco1/`` in the
+same way (Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +168,10 @@ Notes on the views:
   derate of 1.0. A global ``set_timing_derate`` would apply again to its clock
   to output, though not to its checks.
 - The functional models have no arc on ``scan_en``, which is a constant in
-  func, nor on the 98 ``out_data`` bits that are constant 0 (slots 2 and 3,
-  and bit 14 of slots 0 and 1). The shift models carry the scan chains, with
+  func, nor on the ``out_data`` bits that are constant 0. In release 1.1
+  these are the 98 bits of slots 2 and 3 and bit 14 of slots 0 and 1. In
+  release 1.2 they are the 96 bits of slots 2 and 3, and ``out_data[14]`` and
+  ``out_data[62]`` have arcs. The shift models carry the scan chains, with
   ``scan_en`` left free so that the clock gates pass the clock.
 - Paths through an SRAM rest on ``fakeram_256x128.lib``, a typical view with
   one value for every slew and load, used at SS and FF with a derate of 0.90
@@ -772,6 +820,10 @@ of each output port, by port group, with the same arrival.
      - 177.3 ps
      - 107.2 ps
 
+In release 1.2 the registers ``out_data[14]`` and
+``out_data[62]`` join the ``out_valid`` and ``out_data`` group.
+Their arrivals are in runs/16-release-1.2.
+
 The sign-off's port skew is the largest distance of a port register from the
 mean. Its limit is 47.05 ps for ``core_clk`` in func and 500 ps otherwise.
 
@@ -922,7 +974,8 @@ from ``scan_in`` to ``scan_out``. The lengths come from the scan-swap report
 of release 1.1's build (``build/flow/reports/scan_chains.txt``), which the
 restitching leaves true. The 4,568 flip-flops in all are those that the
 project's scan shift check moved a pattern through on the final netlist of
-release 1.1 (runs/15-release-1.1).
+release 1.1 (runs/15-release-1.1). Release 1.2 adds its new flip-flops to
+the nearest ``core_clk`` chains, and its lengths are in runs/16-release-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1000,6 +1053,8 @@ Known limits
   not at ``scan_out``. Shift is shown by the project's own scan shift check.
 - Power and IR come from an activity run without cell delays, so glitch
   power is left out.
+- This note gives the margins and limits of release 1.1. Those of release
+  1.2 are in runs/16-release-1.2.
 
 What was read and what was not
 ------------------------------
@@ -1021,3 +1076,7 @@ netlist's own timing, and time each mode from the hand-off SDC against the
 sign-off's slacks. Their figures for these views are those of
 runs/15-release-1.1. We did not open the GDS in a viewer beyond the layout
 picture, and did not time the block inside a real top level.
+
+The notes on release 1.2 were written before the ECO's runs were made. They
+read no report of those runs and take no figure from them, and the ECO's
+figures are in runs/16-release-1.2.

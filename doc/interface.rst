@@ -161,7 +161,7 @@ An output beat holds four 48-bit slots. Slot ``i`` is in bits
    * - 13:12
      - Mode: 0 sinc, 1 cubic, 2 linear
    * - 14
-     - 0
+     - ``clipped``, the point's value was saturated (see Jobs)
    * - 15
      - Slot valid
    * - 31:16
@@ -174,6 +174,13 @@ Point ``k`` of a job (k = 0, 1, ...) is carried by slot ``k mod LANES`` of beat
 ``LANES-1`` valid. In the last beat the slots past the job's final point are
 invalid. Slots from ``LANES`` upward are never valid. An invalid slot is all
 zeros. ``out_data`` is undefined while ``out_valid`` is low.
+
+At ``LANES`` = 2 the clip bit of slot 0 is ``out_data[14]`` and that of
+slot 1 is ``out_data[62]``. Slots 2 and 3 are never valid, so their bit 14
+stays 0 with the rest of them. The bit is part of its slot and moves through
+the output queue with it, so flow control and latency apply to it exactly as
+to the value. It was added by ECO 1 at release 1.2. In release 1.1 bit 14 is
+0 in every slot.
 
 Register ring
 -------------
@@ -307,6 +314,10 @@ Sum
    ``s = sum c[j] * w[j]``, exact (29 bits are enough).
 Value
    ``y = floor((s + 2048) / 4096)``, then limited to -2048 to 2047.
+Clip
+   ``clipped`` is 1 when ``floor((s + 2048) / 4096)`` lies outside -2048 to
+   2047, so that ``y`` was saturated, and 0 otherwise. A linear point never
+   sets it, because its rounded sum lies between ``w[3]`` and ``w[4]``.
 Envelope
    For point 0, ``min = max = y``. For point ``k > 0``, with ``m =
    floor(P(k-1))``, the minimum and maximum of ``y`` and of the raw samples

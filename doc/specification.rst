@@ -207,6 +207,8 @@ The rest of the lane is a fixed datapath:
   Selecting after rounding gives the value that selecting the weights would
   have given. It takes the slope test off the path from the window to the
   weights.
+- From release 1.2 the range check on the rounded kernel sum in P6 also
+  gives the clip bit of Interface, Jobs (see ECO 1).
 - The envelope samples are the masked ones among ``w[1]`` to ``w[3]``. With a
   step of at most 3 a point passes at most three new samples, and they always
   lie in its own window. Their minimum and maximum are formed from P2 to P4,
@@ -222,7 +224,8 @@ Output port
 Each lane ends in its P8 register. At the next edge the lanes' points are
 packed into slots (valid bit set, unused slots all zeros) and written into a
 two-entry output queue, which drives ``out_valid`` and ``out_data`` from its
-registers.
+registers. From release 1.2 each point's clip bit goes into bit 14 of its slot
+(Interface, Output beats).
 
 ``out_ready`` is registered at the east edge in a bank of copies. Each copy
 drives the enables of a few clock gates, one gate for each stage group and
@@ -272,7 +275,8 @@ registered ``out_ready`` is high.
    * - P5
      - 29-bit carry-propagate add
    * - P6
-     - Round and saturate both sums, select by the slope flag, mode code
+     - Round and saturate both sums, select by the slope flag, mode code and
+       clip bit
    * - P7
      - Envelope of the output value and the raw samples
    * - P8
@@ -1019,6 +1023,11 @@ the results are recorded in ``runs/``.
    * - ``random``
      - Random jobs, traffic and stalls
      - Bit-exact
+   * - ``clipping``
+     - From release 1.2 only. Clipped and clean points in both slots with
+       both kernels, linear points beside them, back-to-back jobs, and
+       ``out_ready`` low on a random 25% of cycles
+     - Bit-exact against the patched model, bit 14 included
 
 A directed section also holds ``out_ready`` low after a go and then raises it,
 to show that no beat is offered while it is low and that the job completes.
@@ -1119,3 +1128,114 @@ Some rules are covered less than fully:
 - A ring update in a cycle in which the ring is in reset is reached only by
   the sweep offsets at the update edge, and its outcome is checked through the
   job that does or does not start.
+
+ECO 1
+-----
+
+Release 1.1 is signed off, and its views are at the top level. With it the
+compositor cannot tell when a drawn value was limited. Sinc rows overshoot
+beside a steep edge whose slope stays under the threshold, and the saturated
+value looks like any other. ECO 1 adds a clip bit to every output point
+(Interface, Jobs and Output beats). It is made as a functional ECO on release
+1.1's routed database, which keeps the floorplan, pins, placement and clock
+tree, and not as a new build of the block. It arrives with release 1.2.
+
+Logic
+~~~~~
+
+Each lane registers its clip bit in P7 beside the value (``p7_clipped``) and
+in P8 beside the point (``point_clipped``), on the same gated clocks as the
+bits beside them. The output port packs it into bit 14 of the lane's slot,
+and the bit moves through the two-entry output queue with the rest of the
+slot. Stalls, skid and latency therefore act on it as on the value. The
+latency, the rates, the skid, the stalls, the ports and pins, the resets, the
+ring and the scan ports are unchanged, and no crossing is added.
+
+Implementation
+~~~~~~~~~~~~~~
+
+- The frozen RTL, constraints and flow scripts stay as they are. ``make``
+  still rebuilds release 1.1's database in ``build/flow``, and that database
+  is the ECO's start.
+- The RTL, model and bench changes are patches in ``eco/eco1/``
+  (``rtl.patch``, ``model.patch`` and ``bench.patch``), which ``make``
+  applies to copies under ``build/eco1``.
+- The frozen scripts run unchanged in ``build/eco1``, a root of their own.
+  Synthesis of the patched RTL, the ECO stage, and the final stage and views
+  therefore never write into ``build/flow``. The patched RTL's netlist is the
+  ECO level's ``files.synth``.
+- The ECO stage is a Tcl script that works on the base's routed database. It
+  takes from the patched netlist every register and port whose function
+  differs from the start netlist, matched by name, together with its fan-in
+  cone. These are the clip registers ``p7_clipped`` and ``point_clipped`` of
+  each lane, the queue bits ``output_port.second_beat[14]`` and
+  ``output_port.second_beat[62]``, the output registers of ``out_data[14]``
+  and ``out_data[62]`` (which synthesis names after the ports), and the two
+  ports themselves, whose tie cells give way to the queue registers and the
+  port buffers.
+- Fillers and decaps are removed only where new cells go, and every cell of
+  the start stays locked in place.
+- The new flip-flops are scan flops, stitched into the nearest ``core_clk``
+  chain, so the lengths of those chains grow. Their clock pins join the leaf
+  nets of their neighbouring bits.
+- Only the touched nets are routed again, and hold and setup repair is
+  limited to the new cells and nets.
+- The base holds no spare cells, so the ECO changes base layers as well as
+  metal.
+
+Sign-off
+~~~~~~~~
+
+The ECO is signed off as a level of its own, ``maggiore_eco1``, with the same
+locked limits as ``maggiore``. Its ``[frozen]`` table takes the base's final
+database as the start and keeps the ports, pins, pin order, outline,
+placement and clock tree. Its exceptions cover only the removed fillers,
+decaps and tie cells and the new clock sinks. The level has the ECO's own
+goals, release 1.1's power goal and the project's own margins, as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal or margin
+     - Limit
+   * - ``cells_moved``
+     - 0
+   * - ``cells_added``
+     - at most 60
+   * - ``nets_rerouted``
+     - at most 400
+   * - Block power without the SRAMs, workload run at TT
+     - at most 11.25 mW, release 1.1's goal
+   * - Setup at SS
+     - at least +28 ps
+   * - Hold at FF
+     - at least +10 ps
+   * - Clock-pin slew at TT
+     - at most 60 ps
+   * - SLVT share, port skew
+     - As at release 1.1
+
+The ECO's hand-off views are committed in ``views/eco1/`` and checked by the
+level's own rebuilt entries, while the base level keeps release 1.1's views in
+``views/``. The LEF does not change. The ECO's timing models are checked
+against its derated database as the base's are, and compared arc by arc with
+release 1.1's, where only the arcs of ``out_data[14]`` and ``out_data[62]``
+may be new. ``make signoff`` rebuilds the base and the ECO and signs off both
+levels. The stage digests of the base's databases must be the same before
+and after the ECO.
+
+Verification
+~~~~~~~~~~~~
+
+- The patched bench runs every existing run on the ECO's RTL and netlists,
+  with the ECO's cases read from ``tests/cases/eco1/``, which the patched case
+  generator writes.
+- The new run ``clipping`` (``+test=clipping``, see Verification plan) is an
+  extra bench entry of the ECO level, because ``design.json`` already holds
+  the bench's twelve runs.
+- The model's own tests cover the clip rule.
+- The sign-off's mutants and coverage run on the ECO's RTL.
+- The project's scan shift check, through every chain at its new length, and
+  the four-state reset simulation run on the ECO's final netlist.
+
+The results of the ECO's runs are recorded in runs/16-release-1.2.

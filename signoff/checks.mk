@@ -8,6 +8,7 @@ FINAL_NETLIST ?= build/flow/final.v
 SCAN_NETLIST ?= $(OWN)/place.v
 SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
 XPROP_NETLISTS ?= build/flow/synth.v $(FINAL_NETLIST)
+XPROP_RTL ?= rtl
 SLVT_DB ?= $(FINAL_DB)
 KEEP_OUT_DB ?= $(FINAL_DB)
 OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -44,7 +45,7 @@ $(OWN)/place.v:
 
 check-scan: $(filter $(OWN)/%,$(SCAN_NETLIST))
 	@$(call verdict,python3 signoff/scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --label $(basename $(notdir $(SCAN_NETLIST))),$(OWN)/scan.log,scan)
+	  --label $(basename $(notdir $(SCAN_NETLIST))) --work $(OWN),$(OWN)/scan.log,scan)
 
 # Chain 3 loses its second flip-flop in one copy, and has it moved to ring_clk in the other.
 check-scan-fails:
@@ -54,26 +55,26 @@ check-scan-fails:
 	    $(OWN_OPENROAD) signoff/scripts/damage_chain.tcl > $(OWN)/damaged/chain_$$kind.log 2>&1 || exit 1; \
 	done
 	@$(call rejects,python3 signoff/scripts/scan_shift.py --netlist $(OWN)/damaged/scan_bypass.v \
-	  --chains $(SCAN_CHAINS) --label damaged_bypass,$(OWN)/damaged/scan_bypass.log,^FAIL scan damaged_bypass: .*chain 3,scan)
+	  --chains $(SCAN_CHAINS) --label damaged_bypass --work $(OWN),$(OWN)/damaged/scan_bypass.log,^FAIL scan damaged_bypass: .*chain 3,scan)
 	@$(call rejects,python3 signoff/scripts/scan_shift.py --netlist $(OWN)/damaged/scan_clock.v \
-	  --chains $(SCAN_CHAINS) --label damaged_clock,$(OWN)/damaged/scan_clock.log,^FAIL scan damaged_clock: 1 faults$(comma) chain 3 shifted,scan)
+	  --chains $(SCAN_CHAINS) --label damaged_clock --work $(OWN),$(OWN)/damaged/scan_clock.log,^FAIL scan damaged_clock: 1 faults$(comma) chain 3 shifted,scan)
 
 # FOUR-STATE RESET
 check-xprop:
 	@failed=0; \
-	$(call verdict,signoff/scripts/xprop.sh rtl rtl,$(OWN)/xprop_rtl.log,xprop rtl) || failed=1; \
+	$(call verdict,signoff/scripts/xprop.sh rtl $(XPROP_RTL) $(OWN),$(OWN)/xprop_rtl.log,xprop rtl) || failed=1; \
 	for netlist in $(XPROP_NETLISTS); do \
 	  label=$$(basename $$netlist .v); \
-	  $(call verdict,signoff/scripts/xprop.sh $$label $$netlist,$(OWN)/xprop_$$label.log,xprop $$label) || failed=1; \
+	  $(call verdict,signoff/scripts/xprop.sh $$label $$netlist $(OWN),$(OWN)/xprop_$$label.log,xprop $$label) || failed=1; \
 	done; \
 	exit $$failed
 
 # A copy of the RTL whose tile port count keeps its value through the core reset.
 check-xprop-fails:
-	@rm -rf $(OWN)/damaged/rtl && mkdir -p $(OWN)/damaged && cp -r rtl $(OWN)/damaged/rtl
+	@rm -rf $(OWN)/damaged/rtl && mkdir -p $(OWN)/damaged && cp -r $(XPROP_RTL) $(OWN)/damaged/rtl
 	@sed -i "s/count <= 2'd0;/count <= count;/" $(OWN)/damaged/rtl/tile_port.sv
 	@grep -q "count <= count;" $(OWN)/damaged/rtl/tile_port.sv
-	@$(call rejects,signoff/scripts/xprop.sh damaged_rtl $(OWN)/damaged/rtl,$(OWN)/damaged/xprop.log,^FAIL xprop damaged_rtl: unknown control output,xprop)
+	@$(call rejects,signoff/scripts/xprop.sh damaged_rtl $(OWN)/damaged/rtl $(OWN),$(OWN)/damaged/xprop.log,^FAIL xprop damaged_rtl: unknown control output,xprop)
 
 # SLVT SHARE
 check-slvt:

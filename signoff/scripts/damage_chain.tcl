@@ -9,7 +9,7 @@ proc scan_load {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
     }
     if {$buffer eq ""} break
     set net [[$buffer findITerm Y] getNet]

@@ -128,9 +128,10 @@ def main():
     parser.add_argument("--chains", required=True, help="chain report of the stitching stage")
     parser.add_argument("--label", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--work", default="build/own_checks")
     arguments = parser.parse_args()
     label = arguments.label
-    work = f"build/own_checks/scan_{label}"
+    work = f"{arguments.work}/scan_{label}"
 
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):

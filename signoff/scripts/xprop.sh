@@ -1,7 +1,7 @@
 #!/bin/sh
 label=${1:?label}
 source=${2:?RTL folder or netlist}
-work=build/own_checks/xprop_$label
+work=${3:-build/own_checks}/xprop_$label
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 fail() {
