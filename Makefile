@@ -105,20 +105,30 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-# The whole run of the sign-off command on both levels' final layouts, then the project's own scripts on
-# each final netlist and the checks of each level's views. The base's databases are hashed again after the
-# ECO has run beside them.
+# The whole run of the sign-off command on both levels' final layouts, the project's own scripts on each
+# final netlist, and the checks of each level's views, which read the sign-off's report. The runs of the
+# two levels go side by side, each with its log under build/signoff. The base's databases are hashed again
+# once the ECO has run beside them.
 SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_LOGS := build/signoff/logs
 
 .PHONY: signoff base-unchanged base-unchanged-fails
 signoff: final views digests eco1-final eco1-views
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory base-unchanged base-unchanged-fails || status=1; \
-	signoff run signoff/maggiore.toml -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/maggiore_eco1.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FLOW)/final.v || status=1; \
+	$(MAKE) --no-print-directory base-unchanged base-unchanged-fails eco1-cones-fails || status=1; \
+	{ signoff run signoff/maggiore.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/maggiore.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/maggiore.status; } & \
+	{ signoff run signoff/maggiore_eco1.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/maggiore_eco1.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/maggiore_eco1.status; } & \
+	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FLOW)/final.v > $(SIGNOFF_LOGS)/own_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks > $(SIGNOFF_LOGS)/eco1_own_checks.log 2>&1 || status=1; \
+	wait; \
+	for level in maggiore maggiore_eco1; do \
+	  cat $(SIGNOFF_LOGS)/$$level.log; [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; \
+	done; \
+	cat $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/eco1_own_checks.log; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-check-views || status=1; \
 	$(MAKE) --no-print-directory base-unchanged || status=1; \
 	exit $$status

@@ -78,6 +78,24 @@ $(ECO1_FLOW)/clock_eco.odb: $(ECO1_FLOW)/eco.inputs | $(FLOW)/final.odb $(ECO1_F
 	  openroad -no_init -exit eco/eco1/eco_timing.tcl,eco_timing_2)
 	$(call eco1_digest,$@,eco_timing_2)
 
+# The cone difference must find a register that a damaged copy of the patched netlist gives another function.
+ECO1_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+.PHONY: eco1-cones-fails
+eco1-cones-fails: $(ECO1_FLOW)/synth.v
+	@mkdir -p $(ECO1_FLOW)/reports/eco/damaged
+	@python3 eco/eco1/damage_cone.py --netlist $(ECO1_FLOW)/synth.v --output $(ECO1_FLOW)/reports/eco/damaged/synth.v \
+	  > $(ECO1_FLOW)/reports/eco/damaged/register.txt
+	@register=$$(cat $(ECO1_FLOW)/reports/eco/damaged/register.txt); \
+	python3 eco/eco1/cones.py --start $(FLOW)/final.v --patched $(ECO1_FLOW)/reports/eco/damaged/synth.v \
+	  --liberty $(ECO1_LIBERTY) --inserted 'scan_out*' --report $(ECO1_FLOW)/reports/eco/damaged/cones.txt \
+	  > $(ECO1_FLOW)/reports/eco/damaged/cones.log 2>&1; \
+	line=$$(grep -F "changed $$register: data input differs" $(ECO1_FLOW)/reports/eco/damaged/cones.txt); \
+	if [ -n "$$line" ]; then echo "PASS cones finds the damaged register: $$line"; \
+	else echo "FAIL cones misses the damaged register $$register, see $(ECO1_FLOW)/reports/eco/damaged"; false; fi
+
 # FINAL STAGE AND VIEWS
 # The frozen final stage runs in the ECO's root and writes the ECO's final database, netlist, GDS and
 # parasitics there. The views are written by the base's rules from that database into build/eco1/views.
