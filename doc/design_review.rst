@@ -161,7 +161,9 @@ The results of the tests and runs named here are recorded in ``runs/``.
        still 1, and in mid-job they read ``busy`` low while the job runs.
      - serious
      - The revised plan adds no ring status bit, so the case of bit 111 does
-       not arise. The ring and its status bits are as in release 1.1.
+       not arise. The ring and its status bits are as in release 1.1, where
+       the early read of ``busy`` after a ring reset stays (Interface,
+       Resets).
      - Bench runs ``ring_reset`` and ``both_resets``, unchanged, on the ECO's
        RTL and netlists
    * - 15

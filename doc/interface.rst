@@ -445,7 +445,9 @@ Ring reset
    neither shifts nor updates. The segment is cleared, so ``ring_out`` is 0
    from cycle ``k + 2``, the request is withdrawn and the sticky flags are
    cleared. The job registers keep their contents. The minimum length is 4
-   ``ring_clk`` cycles.
+   ``ring_clk`` cycles. The synchronizers of ``busy`` and
+   ``coefficient_error`` are cleared with the ring, so an update at edge
+   ``j + 2`` or ``j + 3`` can read ``busy`` low while a job still runs.
 
 A reset of one domain leaves the other domain's registers alone, and leaves
 the crossing idle without a spurious request.

@@ -92,12 +92,20 @@ value = "power_mw - macro_power_mw"
 max = 11.25
 
 # ECO
-# The start is release 1.1's final database. Only fill and decap under the new cells and the tie cells of
-# out_data[14] and out_data[62] are removed, and the new flip-flops are the only new sinks of the tree.
+# The start is release 1.1's final database. The fill and decap removed under the new cells are not counted
+# by the placement item, so only the tie cells and the new sinks of the tree are named.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = [
+  # tie cells of out_data[14] and out_data[62], whose port buffers now take the output queue's registers
+  "_65488__3811", "_65497__3812",
+  # the clip registers of both lanes and the queue bits 14 and 62, each on the leaf of a neighbouring bit
+  "lanes[0].lane.p7_clipped$_DFF_P_", "lanes[0].lane.point_clipped$_DFF_P_",
+  "lanes[1].lane.p7_clipped$_DFF_P_", "lanes[1].lane.point_clipped$_DFF_P_",
+  "out_data[14]$_DFF_P_", "out_data[62]$_DFF_P_",
+  "output_port.second_beat[14]$_DFF_P_", "output_port.second_beat[62]$_DFF_P_",
+]
 reason = "ECO 1 adds the clip registers and their cones on release 1.1's routed database"
 
 [[goal]]

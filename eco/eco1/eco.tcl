@@ -49,6 +49,26 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# LEAVES WITH HOLD TO SPARE
+# A new sink slows its leaf a little and takes hold from the leaf's other registers. On the start's own
+# extraction, a leaf whose registers keep less than 3 ps over the project's 10 ps hold margin at FF is left
+# alone: the first run joined the queue bits to a leaf at +10.0 ps and left it at +9.6 ps (runs/16).
+set hold_margin 10
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(START_SPEF)
+}
+read_both_modes
+set leaf_slack [dict create]
+foreach line $patch {
+  if {[lindex $line 0] ne "register"} continue
+  foreach sibling [dict get [lindex $line 3] siblings] {
+    set net [[[start_inst $sibling] findITerm CLK] getNet]
+    if {![dict exists $leaf_slack [$net getName]]} {
+      dict set leaf_slack [$net getName] [leaf_hold_slack $net]
+    }
+  }
+}
+
 # NEW NETS
 # A net of the patched netlist that a new cell drives is created once, under the prefix eco1_.
 set new_nets [dict create]
@@ -166,6 +186,8 @@ foreach entry $new_registers {
   set placed 0
   foreach candidate [lsort -integer -index 1 $nearest] {
     set sibling [lindex $candidate 0]
+    set slack [dict get $leaf_slack [[[$sibling findITerm CLK] getNet] getName]]
+    if {$slack ne "" && $slack < $hold_margin + 3} continue
     set successor [scan_successor $sibling]
     if {$successor eq "NULL"} continue
     foreach pin {CLK SE} {
@@ -179,8 +201,9 @@ foreach entry $new_registers {
     $successor connect [[$inst findITerm QN] getNet]
     dict set touched [$scan_net getName] $scan_net
     lappend endpoints "[$inst getName]/D" "[$inst getName]/SI" "[[$successor getInst] getName]/SI"
-    lappend chain_changes [format "%s: clock leaf %s of %s, chain after it, ahead of %s/%s" [$inst getName] \
-      [[[$sibling findITerm CLK] getNet] getName] [$sibling getName] [[$successor getInst] getName] [[$successor getMTerm] getName]]
+    lappend chain_changes [format "%s: clock leaf %s of %s (hold %.1f ps at FF), chain after it, ahead of %s/%s" \
+      [$inst getName] [[[$sibling findITerm CLK] getNet] getName] [$sibling getName] $slack \
+      [[$successor getInst] getName] [[$successor getMTerm] getName]]
     set placed 1
     break
   }
@@ -198,9 +221,7 @@ close $channel
 # The ECO's endpoints are timed on placement estimates, and delay cells go in wherever the estimate is under
 # the project's 10 ps margin plus 5 ps. Its stitches are short nets inside one clock leaf, where the estimate
 # stays close to the routed extraction. The timing rounds after routing check the margin itself.
-set hold_margin 10
 set_parasitics_rc
-read_both_modes
 estimate_parasitics -placement
 set hold_buffers [repair_endpoint_hold $endpoints [expr {$hold_margin + 5}] eco1_hold touched]
 foreach entry $hold_buffers {

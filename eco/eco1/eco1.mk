@@ -60,7 +60,8 @@ ECO1_SCRIPTS := eco/eco1/eco.tcl eco/eco1/eco_timing.tcl eco/eco1/procs.tcl eco/
 $(ECO1_FLOW)/eco.inputs: $(ECO1_FLOW)/synth.inputs $(FLOW)/final.inputs $(ECO1_SCRIPTS) $(SETTINGS) $(TOOLS) FORCE
 
 $(ECO1_FLOW)/clock_eco.odb: $(ECO1_FLOW)/eco.inputs | $(FLOW)/final.odb $(ECO1_FLOW)/synth.v
-	$(call eco1_logged,START_DB=$(FLOW)/final.odb START_NETLIST=$(FLOW)/final.v PATCHED_NETLIST=$(ECO1_FLOW)/synth.v \
+	$(call eco1_logged,START_DB=$(FLOW)/final.odb START_NETLIST=$(FLOW)/final.v START_SPEF=$(FLOW)/final_ff.spef \
+	  PATCHED_NETLIST=$(ECO1_FLOW)/synth.v \
 	  OUTPUT_DB=$(ECO1_FLOW)/eco_route.odb ECO_REPORTS=$(ECO1_FLOW)/reports/eco \
 	  CHAIN_REPORT=$(ECO1_FLOW)/reports/scan_chains.txt THREADS=$(ROUTE_THREADS) \
 	  openroad -no_init -exit eco/eco1/eco.tcl,eco)

@@ -257,3 +257,17 @@ proc repair_endpoint_hold {endpoints target prefix touched_name} {
   }
   return $report
 }
+
+# The worst hold slack at FF of the scan flip-flops on a clock net.
+proc leaf_hold_slack {net} {
+  set worst ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    foreach pin {D SI} {
+      set slack [endpoint_slack "[$inst getName]/$pin" min ff]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+  }
+  return $worst
+}
