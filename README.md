@@ -184,9 +184,10 @@ records each attempt, the failed ones too.
 | rtl/ | SystemVerilog RTL, one module per file, top `maggiore` |
 | model/ | bit-exact reference model |
 | tb/ | self-checking testbench |
-| tests/ | model checks, case generator and cases, unit benches, proofs, gate-level benches |
+| tests/ | model checks, case generator and cases (tests/cases/eco1 for ECO 1), unit benches, proofs, gate-level benches |
 | flow/ | constraints by mode, the Yosys and OpenROAD stage scripts, the view rules |
-| views/ | committed abstract and functional timing models (late and early) of the signed-off database |
+| eco/eco1/ | ECO 1: the RTL, model and bench patches, the cone difference, the ECO stage and its make rules |
+| views/ | committed abstract and functional timing models (late and early) of release 1.1, and of release 1.2 in views/eco1 |
 | signoff/ | sign-off configuration, locked limits, pending list, own check scripts |
 | runs/ | run table and records |
 
@@ -207,7 +208,10 @@ The test command, which CI runs, is:
 It runs the model checks, the sign-off command's function checks (lock,
 design, bench, coverage, mutants), the flow through placement, the floorplan
 and scan check with its failure demonstration, and the early sign-off on the
-placed database.
+placed database. For the ECO level it runs the patched model's tests and the
+check that tests/cases/eco1 is what the patched generator writes, the same
+function checks on the patched RTL and bench, and the early sign-off on the
+patched RTL's netlist.
 
 `make place` builds the placed database alone. `make final` goes on through
 the clock tree, global and detailed routing, the two hold repair rounds on
@@ -229,4 +233,16 @@ rebuild to GDS took about 3 hours on this machine for release 1.1 (release
 power check on the routed database, where ideas are judged, and `make
 power-split` splits a sign-off power report by cell role and by unit (`make
 power-split-fails` shows it rejecting a map that lacks one instance).
+
+ECO 1 is built in its own root, build/eco1, from the base's final database.
+`make eco1-root` applies the patches of eco/eco1 to copies there,
+`make eco1-synth` runs the frozen synthesis script on the patched RTL,
+`make eco1-stage` runs the ECO stage and its two timing rounds, `make
+eco1-final` the frozen final stage in that root, and `make eco1-views` writes
+the ECO's views into build/eco1/views. `make eco1-own-checks` and `make
+eco1-check-views` run the project's checks on the ECO's files, and the second
+also compares every arc of the ECO's models with release 1.1's. `make
+signoff` builds both levels, signs off both side by side, runs both levels'
+own checks and view checks, and hashes the base's databases again after the
+ECO (`make base-unchanged`).
 
