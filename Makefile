@@ -121,15 +121,22 @@ signoff: final views digests eco1-final eco1-views
 	  echo $$? > $(SIGNOFF_LOGS)/maggiore.status; } & \
 	{ signoff run signoff/maggiore_eco1.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/maggiore_eco1.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/maggiore_eco1.status; } & \
-	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FLOW)/final.v > $(SIGNOFF_LOGS)/own_checks.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks > $(SIGNOFF_LOGS)/eco1_own_checks.log 2>&1 || status=1; \
+	{ $(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FLOW)/final.v > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
+	$(MAKE) --no-print-directory eco1-own-checks > $(SIGNOFF_LOGS)/eco1_own_checks.log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/eco1_own_checks.status; \
 	wait; \
-	for level in maggiore maggiore_eco1; do \
-	  cat $(SIGNOFF_LOGS)/$$level.log; [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; \
+	for log in maggiore maggiore_eco1 own_checks eco1_own_checks; do \
+	  cat $(SIGNOFF_LOGS)/$$log.log; [ "$$(cat $(SIGNOFF_LOGS)/$$log.status)" = 0 ] || status=1; \
 	done; \
-	cat $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/eco1_own_checks.log; \
-	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory eco1-check-views || status=1; \
+	{ $(MAKE) --no-print-directory check-views > $(SIGNOFF_LOGS)/check_views.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/check_views.status; } & \
+	{ $(MAKE) --no-print-directory eco1-check-views > $(SIGNOFF_LOGS)/eco1_check_views.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/eco1_check_views.status; } & \
+	wait; \
+	for check in check_views eco1_check_views; do \
+	  cat $(SIGNOFF_LOGS)/$$check.log; [ "$$(cat $(SIGNOFF_LOGS)/$$check.status)" = 0 ] || status=1; \
+	done; \
 	$(MAKE) --no-print-directory base-unchanged || status=1; \
 	exit $$status
 
