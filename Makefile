@@ -165,9 +165,12 @@ include signoff/eco1_checks.mk
 doc/images/placed.png: $(FLOW)/place.odb flow/scripts/place_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DB=$(FLOW)/place.odb PICTURE=$@ openroad -no_init -exit flow/scripts/place_picture.tcl
 
-# The routed layout picture of the README, drawn by the final stage from the GDS.
+# The routed layout pictures of the README, drawn by the final stage from the GDS of each level.
 doc/images/routed.png: $(FLOW)/final.odb
 	cp $(FLOW)/reports/final/layout.png $@
+
+doc/images/routed_eco1.png: $(ECO1_FLOW)/final.odb
+	cp $(ECO1_FLOW)/reports/final/layout.png $@
 
 # SURVIVING MUTANTS
 # Bounded checks that mutants 3 and 102 change nothing that the lanes receive. The same checks must fail on
