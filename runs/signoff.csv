@@ -17,3 +17,21 @@ maggiore,setup_slack_ns,0.048602
 maggiore,synth_cells,37005
 maggiore,timed_endpoints,20198
 maggiore,wire_length_um,256308
+maggiore_eco1,bench_latency_cycles,9
+maggiore_eco1,bench_stalled_rate_pct,100.063
+maggiore_eco1,bench_sustained_rate_pct,100
+maggiore_eco1,block_power_mw,10.1901
+maggiore_eco1,cell_area_um2,5147.09
+maggiore_eco1,core_area_um2,26810.9
+maggiore_eco1,die_area_um2,28283.1
+maggiore_eco1,excepted_endpoints,468
+maggiore_eco1,exceptions,30
+maggiore_eco1,hold_slack_ns,0.010409
+maggiore_eco1,max_delays_ns,0.941
+maggiore_eco1,multicycles,11
+maggiore_eco1,period_ns,0.941
+maggiore_eco1,power_mw,49.425
+maggiore_eco1,setup_slack_ns,0.046898
+maggiore_eco1,synth_cells,36848
+maggiore_eco1,timed_endpoints,20234
+maggiore_eco1,wire_length_um,256860
