@@ -259,6 +259,26 @@ are for routed runs only. Area is standard-cell area without taps, in um2.
      - 37,200
      - 5,142
      - 15-release-1.1
+   * - ECO 1, first complete run, queue bits on the tightest ``second_clk`` leaf
+     - routed ECO
+     - +46.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 37,228
+     - 5,147
+     - 16-release-1.2
+   * - ECO 1 with leaves chosen by their hold, development build
+     - GDS
+     - +46.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 37,228
+     - 5,147
+     - 16-release-1.2
 
 Records of checks that are not flow runs: 07-surviving-mutants (bounded
 proofs that mutants 3 and 102 change nothing that the lanes receive),

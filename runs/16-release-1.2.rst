@@ -1,0 +1,249 @@
+Release 1.2: ECO 1, the clip bit
+================================
+
+The compositor cannot tell a saturated value from any other. ECO 1 puts a
+clip bit into bit 14 of each output slot (Interface, Output beats and Jobs)
+and is made on release 1.1's routed database, so that the floorplan, the
+pins, the placement and the clock tree stay as they are. The frozen design
+(RTL, constraints, design.json) and the base's flow scripts are unchanged:
+``make`` rebuilds release 1.1 in build/flow, and the ECO runs in its own root,
+build/eco1.
+
+How the ECO is made
+-------------------
+
+- eco/eco1/rtl.patch adds ``p7_clipped`` and ``point_clipped`` to each lane
+  and packs ``point_clipped`` into bit 14 of its slot. The frozen synthesis
+  script runs on the patched copy in build/eco1, and its netlist is the ECO
+  level's ``files.synth``.
+- eco/eco1/cones.py simulates the start netlist (build/flow/final.v) and the
+  patched one on the same 4 x 1,024 random values of the ports, flip-flop
+  outputs and SRAM outputs, with ``scan_en`` low, and lists every register
+  and output port whose data input, or whose clock gates' enables, take other
+  values. Registers and ports are matched by name. It found exactly the eight
+  new registers and the ports ``out_data[14]`` and ``out_data[62]``, and
+  nothing else. The scan outputs, which the back end stitches, are left out.
+  ``make eco1-cones-fails`` turns one inverter in front of
+  ``coef_read_address[0]`` into a buffer, and the comparison lists that
+  register.
+- eco/eco1/eco.tcl copies each listed cone from the patched netlist into
+  release 1.1's final database. Cone cells keep their masters, buffers inside
+  a cone are left out (11 of them), and each flip-flop becomes its scan twin
+  under the register's own name. The port buffers of ``out_data[14]`` and
+  ``out_data[62]`` stay in place and take the new inverters at their inputs,
+  and their tie cells are swept.
+- Each new cell is drawn to the pins that it connects and put on the run of
+  fill nearest to that point. Only that fill is removed. Every start cell is
+  locked for the whole stage, and filler_placement closes the gaps.
+- Each new flip-flop joins the clock leaf of the nearest unchanged register
+  of its clock in the patched netlist, whose registers keep at least 3 ps
+  over the 10 ps hold margin at FF on the start's extraction, and enters that
+  register's scan chain just ahead of its successor.
+- The nets whose pins changed lose their wires and are routed again by the
+  incremental global route and the detailed router. Two timing rounds follow,
+  each on an extraction made in a session of its own, and check hold and
+  setup at the ECO's 26 endpoints (new data and scan inputs, the scan inputs
+  that follow them, the two ports). Neither round had anything to repair.
+- The frozen final stage runs in build/eco1 and writes the final database,
+  netlist, GDS and parasitics there, and ``make eco1-views`` writes the
+  ECO's views into build/eco1/views with the base's view rules.
+
+The patch
+---------
+
+.. list-table:: Cells added and removed by ECO 1
+   :header-rows: 1
+
+   * - Role
+     - Cells
+   * - Clip registers, ``lanes[i].lane.p7_clipped`` and ``point_clipped``
+     - 4 SDFHx1 added
+   * - Queue registers, ``output_port.second_beat[14]``, ``[62]``, and the
+       output registers of ``out_data[14]``, ``[62]``
+     - 4 SDFHx1 added
+   * - Saturation test of the rounded sum and the linear select, lane 0
+     - 7 added (AND2, AND5, OR5, NOR2, AO21, two INV)
+   * - Same, lane 1
+     - 7 added (AND2, AND3, AND4, OR5, OA21, two INV)
+   * - Slot packing and queue multiplexers of bits 14 and 62
+     - 6 added (four NOR2, two AO21)
+   * - Inverters in front of the port buffers
+     - 2 INVx1 added
+   * - Tie cells of ``out_data[14]`` and ``out_data[62]``
+     - 2 TIELOx1 removed
+   * - Hold delay cells
+     - none
+   * - Fill and decap under the new cells
+     - 54 removed, 10 added in the gaps
+
+Fill and decap are removed only under the new cells and refilled only in the
+gaps that they leave, and neither is counted by the ``[frozen]`` check. The
+four cells of each lane's saturation test come from the patched netlist as
+they are, so they repeat the range test that the base's own logic already
+holds for the value; sharing it would have meant editing start cells.
+
+Frozen figures
+--------------
+
+From ``signoff run signoff/maggiore_eco1.toml`` on the development build of
+the ECO (the same figures as the release run below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item or figure
+     - Result
+     - Limit or goal
+   * - ports, pins, pin_order, outline
+     - 0 changes
+     - kept
+   * - placement
+     - 2 changes, the two tie cells, removed (listed under ``except``)
+     - kept
+   * - clock_tree
+     - 8 changes, the new flip-flops, added as sinks (listed under
+       ``except``)
+     - kept
+   * - ``cells_added``
+     - 30
+     - at most 60
+   * - ``cells_removed``
+     - 2
+     -
+   * - ``cells_moved``, ``cells_resized``
+     - 0, 0
+     - ``cells_moved`` 0
+   * - ``nets_rerouted``
+     - 131
+     - at most 400
+
+The ECO stage itself took the wires off 66 nets: the new nets, the outputs of
+the start flip-flops that the cones read, the clock leaves and scan enables
+that the new flip-flops joined, and the scan nets that they cut. The
+detailed router changed 65 more nets around them. Its first full iteration
+met 370 violations, and the guides and stubborn tiles iterations ended at 0.
+
+Timing and power
+----------------
+
+Release 1.1 from its own whole run (runs/15-release-1.1), ECO 1 from the
+whole run of the development build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ECO 1
+   * - Setup at SS, func
+     - +48.6 ps
+     - +46.9 ps
+   * - Hold at FF, func and shift
+     - +10.0 ps
+     - +10.4 ps
+   * - Hold at SS
+     - +22.9 ps
+     - +22.8 ps
+   * - Setup at SS, shift
+     - +754.0 ps
+     - +754.1 ps
+   * - Clock-pin slew at TT
+     - 53.3 ps
+     - 53.3 ps
+   * - Port skew at SS
+     - 19.7 ps
+     - 19.4 ps
+   * - ``core_clk`` skew at SS
+     - 43.8 ps
+     - 43.8 ps
+   * - Static IR drop, worst rail
+     - 0.87%
+     - 0.87%
+   * - Power on the workload run at TT
+     - 49.41 mW
+     - 49.43 mW
+   * - Block's own power, ``power_mw - macro_power_mw``
+     - 10.178 mW
+     - 10.190 mW (goal at most 11.25)
+   * - Placed cells, cell area
+     - 37,200, 5,142.5 um2
+     - 37,228, 5,147.1 um2
+   * - Registers
+     - 4,568
+     - 4,576
+   * - Wire length
+     - 256,308 um
+     - 256,860 um
+   * - DRC, stock markers
+     - 0, 30,423
+     - 0, 30,431
+
+The worst hold path at FF of the ECO's first complete run ended at
+``output_port.second_beat[80]``, on the ``second_clk`` leaf that had taken
+both new queue bits::
+
+   lanes[1].lane.point_max[0]$_DFF_P_/QN  ->  _53838_/Y (NOR2x1)
+   -> output_port.second_beat[80]$_DFF_P_/D     slack 9.6 ps (MET)
+
+The leaf had held +10.0 ps in release 1.1, and its two new sinks delayed its
+capture edge by 0.4 ps. The ECO stage now reads the start's extraction first
+and joins a new flip-flop only to a leaf whose registers keep 3 ps over the
+10 ps margin, and the queue bits went to the neighbouring leaf
+(``clknet_3_5__leaf_output_port.second_clk``, +14.9 ps). Hold at FF is then
++10.4 ps, with no delay cell. After routing, the ECO's 26 endpoints read
++18.4 ps of hold at FF or more (the scan stitches 18.4 to 76.6 ps).
+
+Arcs against release 1.1
+------------------------
+
+``make eco1-check-views`` compares every arc of the ECO's eight models with
+release 1.1's. The 16 new arcs are those of ``out_data[14]`` and
+``out_data[62]`` (clock to output, rise and fall, in each model). No arc went
+missing, and 72 moved by more than 1 ps (table in
+build/eco1/view_checks/against_base.tsv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Largest move (late SS)
+     - Cause
+   * - ``out_data[3]``, ``out_data[13]``
+     - +10.9 ps, +6.8 ps
+     - Each is the register that the new ``out_data[62]`` and ``out_data[14]``
+       follow in their chain, so its output net now also runs to the new
+       flip-flop's scan input. Both also sit on the leaf below.
+   * - ``out_data[9]``, ``[12]``, ``[18]``, ``[22]``, ``[41]``, ``[61]``,
+       ``[80]``, ``[81]``
+     - +1.4 to +2.8 ps
+     - All on ``clknet_3_4__leaf_output_port.head_clk``, which took the two
+       new output registers as sinks and now reaches its registers later.
+   * - ``out_valid`` clock to output, ``out_ready`` setup
+     - +1.0 ps each
+     - Not traced. Both registers sit on other leaves.
+
+The LEF is byte for byte release 1.1's.
+
+What failed on the way
+----------------------
+
+- The first ECO run stopped after 25 minutes of routing, with the database
+  unwritten: the stage locked every start cell and unlocked them by name
+  afterwards, and the two tie cells that the sweep had removed no longer
+  existed. Only cells that still exist are unlocked now.
+- The first cone difference listed the nine ``scan_out`` ports as changed,
+  because the RTL ties them low and the start stitches them. They are left
+  out as the ports that the back end adds or rewires.
+- A hold guard of 15 ps over the margin on placement estimates, taken from the
+  tile port's long nets (runs/10), put 11 delay cells on the new scan
+  stitches, whose estimates read 18.5 to 24.7 ps. Those stitches are short
+  nets inside one leaf, and routed they read 18.2 ps or more in that run, so
+  the guard is 5 ps and no delay cell went in. ``insert_buffer`` also added a number to the
+  names that it was given; the stage renames the cell and net.
+- The first complete run left hold at FF at +9.6 ps, as described above.
+- The early sign-off of the ECO level on its synthesized netlist fails its
+  exceptions check: the four scan-port multicycles of func.sdc match no path
+  on a netlist whose chains are not stitched. ``signoff help early`` says the
+  early run leaves that out for unstitched chains, so the item stands in
+  signoff/pending as a fault of the command, and the whole run on the routed
+  database judges it (exceptions pass there).
