@@ -50,8 +50,8 @@ not change, and no crossing is added. The clip bit moves through the output
 queue with its slot, so flow control is as for release 1.1.
 
 The top level takes the ECO's views. Its LEF and functional Liberty files are
-committed in ``views/eco1/``, and ``make views`` of the ECO level writes them
-with the GDS, netlist, SPEF, SDC and shift models into ``build/eco1/views``.
+committed in ``views/eco1/``, and ``make eco1-views`` writes them with the
+GDS, netlist, SPEF, SDC and shift models into ``build/eco1/views``.
 They are the ones to use once the ECO level is signed off. Release 1.1's
 views in ``views/`` and ``build/views`` stay those of the base level. They
 have no arc on ``out_data[14]`` or ``out_data[62]``, so a top level that timed
@@ -1077,6 +1077,5 @@ sign-off's slacks. Their figures for these views are those of
 runs/15-release-1.1. We did not open the GDS in a viewer beyond the layout
 picture, and did not time the block inside a real top level.
 
-The notes on release 1.2 were written before the ECO's runs were made. They
-read no report of those runs and take no figure from them, and the ECO's
-figures are in runs/16-release-1.2.
+The notes on release 1.2 give no figure of their own, and the ECO's figures
+are in runs/16-release-1.2.

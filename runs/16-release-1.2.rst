@@ -220,9 +220,53 @@ build/eco1/view_checks/against_base.tsv):
        new output registers as sinks and now reaches its registers later.
    * - ``out_valid`` clock to output, ``out_ready`` setup
      - +1.0 ps each
-     - Not traced. Both registers sit on other leaves.
+     - Both registers sit on other leaves. The clock report has the
+       registers of these ports 0.8 to 0.9 ps later than in release 1.1
+       (below). The tree's cells are unchanged, so this points at rerouted
+       tree wires, which were not traced net by net.
 
 The LEF is byte for byte release 1.1's.
+
+Clock arrival at the port registers, from the final stage's clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.1, SS and FF
+     - ECO 1, SS and FF
+   * - ``tile_valid``, ``tile_tag``, ``tile_data``
+     - 252.4 to 271.3, 155.5 to 171.1 ps
+     - 253.3 to 271.3, 156.3 to 171.1 ps
+   * - ``out_valid``, ``out_data`` (79 and 81 registers)
+     - 253.6 to 263.2, 153.7 to 157.0 ps
+     - 254.5 to 263.3, 153.8 to 157.1 ps
+   * - ``out_ready``
+     - 253.6, 154.4 ps
+     - 254.5, 155.2 to 155.3 ps
+   * - ``core_rst_n``
+     - 253.6, 155.2 ps
+     - 254.4, 156.0 ps
+   * - ring ports
+     - 172.7 to 185.0, 102.9 to 112.8 ps
+     - 172.8 to 185.0, 102.9 to 112.8 ps
+
+The hand-off SDC names the register nearest the mean arrival. The means moved
+by 0.15 ps at SS and 0.1 ps at FF, and other registers were picked:
+``row_prefetch.queue[5][77]`` at SS and ``position.row_before_last[3]`` at FF
+for ``core_clk`` (``lanes[1].lane.p5_kernel_sum[24]`` and
+``lanes[0].lane.p6_raw[22]`` in release 1.1), and ``ring.segment[96]`` and
+``ring.segment[97]`` for ``ring_clk``.
+
+Scan chains
+-----------
+
+The eight new flip-flops join chains 5 (2), 6 (1) and 7 (5), which now hold
+544, 543 and 548 flip-flops. Chains 0 to 4 keep 542, 542, 542, 543 and 542,
+and the ``ring_clk`` chain 230. Every stage inverts, so chains 6 and 7, which
+grew by an odd count, now show the opposite polarity at their ``scan_out``,
+and chain 5 keeps its own. The scan shift check takes the lengths from the
+ECO stage's chain report and passed on the ECO's final netlist.
 
 What failed on the way
 ----------------------
