@@ -13,7 +13,7 @@ eco1_logged = mkdir -p $(ECO1_FLOW)/logs && $(1) > $(ECO1_FLOW)/logs/$(2).log 2>
 eco1_digest = mkdir -p $(ECO1_FLOW)/reports/$(2) && \
   $(call eco1_logged,DIGEST_DB=$(1) DIGEST_REPORT=$(ECO1_FLOW)/reports/$(2)/md5.txt $(OPENROAD) flow/scripts/digest.tcl,digest_$(2))
 
-.PHONY: eco1-root eco1-synth eco1-stage eco1-final eco1-views eco1-model-test eco1-cases
+.PHONY: eco1-root eco1-synth eco1-stage eco1-final eco1-views eco1-views-commit eco1-model-test
 
 eco1-root: $(ECO1)/root.done
 eco1-synth: $(ECO1_FLOW)/synth.v
