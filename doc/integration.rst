@@ -35,6 +35,11 @@ clock tree of release 1.1. For the top level the changes are these:
   ECO's models. Their budget is that of the other ``out_data`` bits.
 - The LEF is unchanged, so the block's placement and the top level's
   routing around it stay as for release 1.1.
+- Other arcs move a little. The clock to output of ``out_data[3]`` and
+  ``out_data[13]``, whose registers now also feed a new scan input, grows by
+  up to 10.9 ps at SS, and that of the other ``out_data`` bits on the same
+  clock leaf by up to 2.8 ps. runs/16-release-1.2 lists every arc that moved
+  by more than 1 ps, with its cause.
 - The ECO changes base layers as well as metal, because the base holds no
   spare cells. The GDS of release 1.2 replaces that of release 1.1 whole.
 - The sign-off's allowance for constant outputs no longer covers
