@@ -11,10 +11,12 @@ in Specification, Port budgets.
 
 Figures come from the final database of release 1.1 and from the whole
 sign-off run on it (runs/15-release-1.1), unless a table names another
-source. That database was built once, in a clean clone with an empty build
-folder (md5 8f42fce4661d9a2e78d4764ab42d05b9), so the views and every figure
-below can be made again from the repository. A second build, which would show
-that the database repeats, was not made.
+source. That database was built in a clean clone with an empty build folder
+(md5 8f42fce4661d9a2e78d4764ab42d05b9), so the views and every figure below
+can be made again from the repository. The clean build of release 1.2 built it
+a second time and gave the same DEF and guide digests at every stage, and the
+same file digests at every stage but global routing, whose database file
+varies in its bytes alone (runs/16-release-1.2).
 
 Release 1.2 adds a clip bit to every output point (ECO 1). It is a functional
 ECO on release 1.1's routed database and is signed off as a level of its own,
