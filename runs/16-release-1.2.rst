@@ -25,7 +25,10 @@ How the ECO is made
   nothing else. The scan outputs, which the back end stitches, are left out.
   ``make eco1-cones-fails`` turns one inverter in front of
   ``coef_read_address[0]`` into a buffer, and the comparison lists that
-  register.
+  register. Random values find a difference but prove no equality; the
+  sign-off's ``equiv`` check proves the ECO's final netlist equal to the
+  patched RTL's netlist, register by register, and ``rtl`` to the patched
+  RTL.
 - eco/eco1/eco.tcl copies each listed cone from the patched netlist into
   release 1.1's final database. Cone cells keep their masters, buffers inside
   a cone are left out (11 of them), and each flip-flop becomes its scan twin
@@ -81,6 +84,35 @@ gaps that they leave, and neither is counted by the ``[frozen]`` check. The
 four cells of each lane's saturation test come from the patched netlist as
 they are, so they repeat the range test that the base's own logic already
 holds for the value; sharing it would have meant editing start cells.
+
+Verification
+------------
+
+- The patched bench reads its cases from tests/cases/eco1, which the patched
+  generator writes and ``make eco1-model-test`` compares with what it
+  writes again. Six of the twelve existing runs have clipped points (stalls,
+  kernels, coefficients, core_reset, random_1 and random_2, 399 points in
+  slot 0 and 368 in slot 1), and only bits 14 and 62 of their expected beats
+  changed.
+- The new run ``clipping`` has 903 clipped points in slot 0 and 853 in slot
+  1 over five back-to-back jobs of both kernels, with 1,275 and 1,273 linear
+  points beside them and ``out_ready`` low on a random 25% of cycles. It
+  passes on the patched RTL and fails on release 1.1's (job 0, point 682,
+  bit 14). It is an extra bench of the level, because the bench may have
+  twelve runs, so the sign-off counts it for coverage and mutants but runs it
+  on neither netlist and not at a release.
+- The sign-off of ``maggiore_eco1`` passed bench (12 runs), gatesim (the 12
+  runs on the patched RTL's netlist and on the ECO's final netlist, 24
+  items), coverage (100% of lines and branches) and mutants (29 of 30 and 19
+  of 20). The two survivors are release 1.1's mutants 3 and 102, whose
+  bounded checks (runs/07-surviving-mutants) were run on release 1.1's RTL
+  and not again on the patched one, which differs only in the lanes and the
+  output port.
+- ``make eco1-own-checks`` passed on the ECO's final netlist and database:
+  the scan shift through all nine chains (4,576 flip-flops, with the lengths
+  of the ECO stage's chain report), the four-state reset run on the patched
+  RTL, its netlist and the final netlist, the SLVT share and the keep-out, and
+  each failure demonstration.
 
 Frozen figures
 --------------
@@ -291,3 +323,20 @@ What failed on the way
   early run leaves that out for unstitched chains, so the item stands in
   signoff/pending as a fault of the command, and the whole run on the routed
   database judges it (exceptions pass there).
+
+The release build
+-----------------
+
+A clean clone of commit 82deb7e, whose build folder started empty, rebuilt
+release 1.1 with ``make final views digests``. Every stage gave the DEF and
+guide digests of release 1.1's own build (runs/15-release-1.1), and every
+file digest but that of the global-route database, whose bytes vary with the
+same DEF and guides as runs/14-release-1.0.1 found. The final database
+(md5 8f42fce4661d9a2e78d4764ab42d05b9) and the five committed views came out
+byte for byte the same.
+
+While the base's views were being written, the clone was moved to commit
+5721dd1, which changes no input of a base stage, and ``make eco1-final
+eco1-views`` ran there. The ECO's stages gave the digests of the development
+build (``eco_route``, ``eco_timing_1``, ``eco_timing_2`` and the synthesis of
+the patched RTL), so every ECO figure above holds for the release build.
