@@ -340,3 +340,55 @@ While the base's views were being written, the clone was moved to commit
 eco1-views`` ran there. The ECO's stages gave the digests of the development
 build (``eco_route``, ``eco_timing_1``, ``eco_timing_2`` and the synthesis of
 the patched RTL), so every ECO figure above holds for the release build.
+
+Verdicts
+--------
+
+On commit 5721dd1, in that clone, with nothing rebuilt after the ECO's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``
+     - ``SIGNOFF PASS maggiore: 29 passed; not applicable: lock, frozen,
+       antenna, levels, faults`` and ``SIGNOFF PASS maggiore_eco1: 30
+       passed; not applicable: lock, antenna, levels, faults``; ``PASS own
+       checks`` on both levels, ``PASS view checks`` on both levels and
+       ``PASS eco1 view checks``; ``PASS base unchanged: 18 files of 12
+       stages hold the digests recorded when their stages ran``, before and
+       after the ECO; the cone difference and the digest check each reject
+       their damaged input
+   * - ``signoff lock``
+     - ``LOCK PASS``
+   * - ``signoff run signoff/maggiore.toml --release``
+     - ``SIGNOFF PASS maggiore: 30 passed; not applicable: frozen, antenna,
+       levels, faults``
+   * - ``signoff run signoff/maggiore_eco1.toml --release``
+     - ``SIGNOFF PASS maggiore_eco1: 31 passed; not applicable: antenna, levels,
+       faults``
+
+No copy of the lock folder stood beside the clone while ``make signoff`` ran,
+so its two whole runs list the lock check as not applicable. It was put in
+place before ``signoff lock`` and the two release runs, which passed the
+lock check. A first release run of the base, made before it was in place,
+gave ``SIGNOFF PASS maggiore: 29 passed; not applicable: lock, frozen,
+antenna, levels, faults`` and was made again. The figures of the release
+build equal those of the development build in every table above.
+
+Open items and weaknesses
+-------------------------
+
+- The cone difference rests on random values; it is the ``equiv`` check that
+  proves the result.
+- The clip run is an extra bench, so no netlist runs it and a release does
+  not count it; six of the twelve runs carry clipped points instead.
+- The ECO's saturation test repeats the range test that the base's logic
+  already has, because the ECO copies the patched cones and edits no start
+  cell.
+- Two arcs moved by 1.0 ps for a reason that was not traced net by net.
+- The early sign-off of the ECO level stands open on the tool's fault in
+  signoff/pending.
+- The bounded checks of the two surviving mutants were not run again on the
+  patched RTL.

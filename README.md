@@ -7,48 +7,57 @@ interpolated points (8-tap sinc, 4-tap cubic, or linear where the record is
 steep), each with the minimum and maximum of the raw samples it stepped over,
 so that a glitch narrower than the zoom step stays visible. It is one flat
 ASAP7 block for 1.0625 GHz (941 ps at SS) with two lanes and six
-fakeram_256x128 SRAMs. It is signed off (see Status).
+fakeram_256x128 SRAMs. Release 1.2 is release 1.1 with ECO 1, which puts a
+clip bit into every output point (bit 14 of each slot) and is made on release
+1.1's routed database. It is signed off (see Status).
 
-![Routed layout](doc/images/routed.png)
+![Routed layout](doc/images/routed_eco1.png)
 
-The picture is the routed design (M1 to M7, from the GDS of the signed-off
-database of runs/14-release-1.0.1): the six SRAMs along the north edge in three
-mirrored pairs with their pins in shared channels, the PLL keep-out at the
-north-east, and the logic below. doc/images/placed.png shows the placed
-design.
+The picture is the routed design of release 1.2 (M1 to M7, from the GDS of
+ECO 1's final database, runs/16-release-1.2): the six SRAMs along the north
+edge in three mirrored pairs with their pins in shared channels, the PLL
+keep-out at the north-east, and the logic below. ECO 1 moved no cell, so the
+picture of release 1.1 (doc/images/routed.png) looks the same.
+doc/images/placed.png shows the placed design.
 
 ## Targets
 
-Every figure comes from `make signoff` on a clean clone of commit
-1358904, whose build folder started empty (runs/15-release-1.1), unless
-its source says otherwise. The RTL is that of commit 81c9aa5.
+Every figure is measured on the ECO level, `maggiore_eco1`, by `make signoff`
+on a clean clone of commit 5721dd1, whose build folder started empty
+(runs/16-release-1.2), unless its source says otherwise. The frozen RTL is that
+of commit 81c9aa5 with eco/eco1/rtl.patch applied.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup slack, func, SS with extracted parasitics | >= 0, and at least the 28 ps of uncertainty since release 1.1 | +48.6 ps (`ready_registered` into the enable of `row_prefetch.queue_gate_2`) | signoff slack |
-| Hold slack, func and shift, FF | >= 0, and the 10 ps margin of runs/10 | +10.0 ps in both modes (+22.9 ps at SS) | signoff slack |
+| Setup slack, func, SS with extracted parasitics | >= 0, and at least the 28 ps of uncertainty since release 1.1 | +46.9 ps (+48.6 ps in release 1.1) | signoff slack |
+| Hold slack, func and shift, FF | >= 0, and the 10 ps margin of runs/10 | +10.4 ps in both modes (+22.8 ps at SS) | signoff slack |
 | Setup slack, shift, SS, and the crossings' maximum delays | >= 0 | +754 ps (job word crossing, 941 ps bound) | signoff slack |
-| Port budgets (tile 423 ps, out 376 ps, ring 5 ns), skew at port registers | in the SDC | met; port skew 19.7 ps at SS (at most 47) | signoff sdc, clocks |
+| Port budgets (tile 423 ps, out 376 ps, ring 5 ns), skew at port registers | in the SDC | met; port skew 19.4 ps at SS (at most 47) | signoff sdc, clocks |
 | Clock-pin slew at TT | <= 60 ps | 53.3 ps | signoff clocks |
 | Slew, capacitance and fanout at every pin | Liberty's limits | 0 pins over; worst slew 259 ps against 320 at SS | signoff electrical |
 | A buffer at each switching port | every port | met | signoff electrical |
-| SLVT share of cells | <= 32% | 0.16% (59 of 37,200 cells) | own check, runs/15-release-1.1 |
-| Static IR drop per rail | <= 3% | 0.77% VDD, 0.87% VSS | signoff ir |
+| SLVT share of cells | <= 32% | 0.16% (59 of 37,228 cells) | own check, runs/16-release-1.2 |
+| Static IR drop per rail | <= 3% | 0.87% on the worst rail | signoff ir |
 | DRC, LVS, routing | no violation | 0 violations (deck on 62 of 308 windows), clean, 0 | signoff drc, lvs, routing |
 | Utilization at floorplan | 54% of the core less the keep-out, set at RTL freeze | 53.03% (48.61% of the whole core) in release 1.1, the outline of 54.00% kept | floorplan stage |
 | Die outline | at most 28,284 um2, fixed at RTL freeze | 211.194 x 133.920 um, 28,283.1 um2 | signoff goals, placement |
-| Placed cells | about 40,000 (plan estimate about 46,000) | 37,200 plus taps and fill (39,876 in release 1.0.1) | final stage, runs/15-release-1.1 |
+| Placed cells | about 40,000 (plan estimate about 46,000) | 37,228 plus taps and fill (37,200 in release 1.1) | signoff placement, runs/16-release-1.2 |
 | Latency, position to output beat | <= 14 cycles | 9 | bench run latency |
 | Sustained rate | >= 99% of one point per lane per cycle | 100% | bench run workload |
 | Rate with out_ready low 25% of cycles | 99% to 101% of three quarters | 100.063%, bit-exact | bench run stalls |
+| Clip bit in both slots, both kernels, beside linear points, back-to-back jobs, out_ready low 25% | bit-exact against the patched model | passed; 903 and 853 clipped points in slots 0 and 1 | bench run clipping (extra bench) |
 | Output skid | <= 2 beats | two-entry queue; a third beat fails the bench | bench, tests/unit |
 | Coverage (lines, branches) | >= 90% | 100%, 100% | signoff coverage |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors bounded-checked (runs/07) | signoff mutants, runs/07 |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivors are those of release 1.1, bounded-checked (runs/07) | signoff mutants, runs/07 |
 | Power on the workload run, TT | estimate | 49.4 mW, 39.2 mW of it in the SRAMs | signoff power |
-| Block's own power on the workload run, TT, `power_mw - macro_power_mw` | at most 11.25 mW since release 1.1 (goal) | 10.178 mW (12.515 mW in release 1.0.1) | signoff power, goals; runs/15-release-1.1 |
-| Hold buffers | at most 1,070 since release 1.1 | 974 (2,130 in release 1.0.1) | final stage, runs/15-release-1.1 |
-| Timing models against the derated database | no arc optimistic, within 3 ps | 0.46 to 0.54 ps on the safe side, every arc | check-views, runs/15-release-1.1 |
-| Hand-off SDC against the sign-off, each mode and corner | within 1 ps | 0.000 ps apart in setup and hold, func and shift at SS and FF | check-views, runs/15-release-1.1 |
+| Block's own power on the workload run, TT, `power_mw - macro_power_mw` | at most 11.25 mW since release 1.1 (goal) | 10.190 mW (10.178 mW in release 1.1) | signoff power, goals |
+| Hold buffers | at most 1,070 since release 1.1 | 974, none added by ECO 1 | final stage |
+| ECO 1: cells moved, cells added, nets rerouted | 0, at most 60, at most 400 (goals) | 0, 30, 131 | signoff frozen, goals |
+| ECO 1: ports, pins, pin order, outline, placement, clock tree of release 1.1 | kept | kept; 2 tie cells removed and 8 new sinks, both listed | signoff frozen |
+| Base databases before and after the ECO | the same | every stage's recorded digest holds after the ECO | make base-unchanged |
+| Timing models against the derated database | no arc optimistic, within 3 ps | 0.46 to 0.54 ps on the safe side, every arc, the 16 new ones included | eco1-check-views |
+| Timing models against release 1.1's | only the arcs of out_data[14] and out_data[62] new | 16 new arcs on those two ports, none missing, 72 moved by more than 1 ps, each with its cause in runs/16-release-1.2 | eco1-check-views |
+| Hand-off SDC against the sign-off, each mode and corner | within 1 ps | 0.000 ps apart in setup and hold, func and shift at SS and FF | eco1-check-views |
 
 The planned size was about 46,000 placed cells. The first synthesis at
 LANES = 2, with the six SRAMs of the plan, gave 39,055 cells, and hold repair
@@ -58,27 +67,39 @@ reach a count.
 
 ## Status
 
-The block is signed off at release 1.1. `make signoff` on commit
-1358904, in a clean clone whose build folder started empty, gave SIGNOFF
-PASS for `maggiore` with the power goal in, and the project's own checks and
-view checks passed on the same final database (runs/15-release-1.1). The flow
-ran there from commit eb8ea1e; the hold rounds' script changed in d181b5e and
-the clock stage came in 1ad09df while that build was still routing, so the
-build went on from those commits at the stages that they changed, and no
-input of an earlier stage changed. The first `make signoff`, on commit
-c83feae, failed one failure demonstration of the view checks on its expected
-text; commit 1358904 mends the rule (runs/15-release-1.1). The RTL is frozen
-at commit 81c9aa5, with the outline of the table above. Nothing stands in
-signoff/pending.
+The block is signed off at release 1.2, release 1.1 with ECO 1. On commit
+5721dd1, in a clean clone whose build folder started empty, `make signoff`
+rebuilt release 1.1 and the ECO and gave SIGNOFF PASS for `maggiore` and for
+`maggiore_eco1`, and the project's own checks and view checks passed on both
+final databases (runs/16-release-1.2). The base was built there from commit
+82deb7e, and the clone was moved to 5721dd1, which changes no input of a base
+stage, while the base's views were being written. Every base stage gave
+release 1.1's digests, and the base's databases still held them after the
+ECO had run beside them. `signoff run ... --release` passed on both
+configurations on the same databases. No copy of the lock folder stood beside
+that clone during `make signoff`, so its two runs list the lock check as not
+applicable; `signoff lock` and both release runs, made with it in place,
+passed it.
+The RTL is frozen at commit 81c9aa5, with the outline of the table above; ECO
+1 changes it only through eco/eco1/rtl.patch.
+
+One row stands in signoff/pending. The early sign-off of the ECO level, which
+CI runs on the patched RTL's netlist, fails its exceptions check because the
+four scan-port multicycles of the constraints match no path on a netlist
+whose chains are not stitched. `signoff help early` says that the early run
+leaves that out for unstitched chains, so the row's reason starts with
+'tool:'. The whole run on the routed database judges the same exceptions, and
+they pass there.
 
 Known limits, each written down where it applies:
 
 - The two surviving mutants are shown equivalent at what the lanes receive
   by bounded checks over one job (20 and 19 cycles, runs/07), not by an
-  unbounded proof.
+  unbounded proof. They are the same two at the ECO level, and their checks
+  were not run again on the patched RTL.
 - The sign-off's DRC deck ran on 62 of the die's 308 windows, and
-  30,423 markers lie in 17 rules that stock blocks break, which it does not
-  judge.
+  30,431 markers (30,423 in release 1.1) lie in rules that stock blocks
+  break, which it does not judge.
 - Paths through the SRAMs, the SRAM power and the IR drop rest on the
   typical-only SRAM view and are estimates.
 - The cause of the global router's variation at four threads was not found
@@ -88,8 +109,24 @@ Known limits, each written down where it applies:
   eight threads as in release 1.0 (runs/14-release-1.0.1).
 - The timing models are characterized with 20 ps at the clock ports, and
   checked at 5, 20 and 80 ps and 1, 10 and 30 fF only.
-- Release 1.1's rebuild repeating was not measured: only one clean build of
-  it was made.
+- Release 1.1 has now been built from an empty folder twice, in runs/15 and
+  runs/16. The second build gave the same DEF and guide digests at every
+  stage, and the same file digests at every stage but global routing, whose
+  database file varies in its bytes alone. The ECO's own stages were built
+  twice too, in the development build and the release build
+  (runs/16-release-1.2).
+- The clip run exceeds the bench's twelve runs, so it is an extra bench of
+  the ECO level. The sign-off counts an extra bench for coverage and mutants
+  but not at a release, and runs it on neither netlist; the twelve runs of
+  the bench have clipped points in six of their cases, on the RTL and on both
+  netlists.
+- ECO 1's saturation test repeats, in new cells, the range test that the
+  base's logic already holds for the value, because the ECO copies the
+  patched netlist's cones and edits no start cell.
+- The scan stitches of the two new output registers lengthen the outputs of
+  `out_data[3]` and `out_data[13]` by up to 10.9 ps in the timing models,
+  and the causes of two moves of 1.0 ps (`out_valid`, `out_ready`) were not
+  traced (runs/16-release-1.2).
 - The free registers sit behind seven delay buffers at the root of the tree,
   and the setup of the routed database rests on threshold swaps made after
   routing (runs/15-release-1.1). The global-route estimate no longer bounds the
@@ -175,6 +212,51 @@ mW). The final database holds 974 hold buffers against 2,130 and 37,200 cells
 (5,142.5 um2) against 39,876 (5,375.5 um2). Setup at SS is +48.6 ps and hold at
 FF +10.0 ps. runs/15-release-1.1 splits the power by cell role and by unit and
 records each attempt, the failed ones too.
+
+## Release 1.2
+
+Release 1.2 is commit 5721dd1. It is release 1.1 with ECO 1, a clip bit in
+each output point: bit 14 of a slot, 0 until now, is set when the point's
+kernel result was outside -2048 to 2047 and was saturated, and a linear point
+never sets it (Interface, Jobs and Output beats). At LANES = 2 that is
+`out_data[14]` and `out_data[62]`. Latency, rates, skid, ports, pins, resets,
+the ring and the scan ports do not change. The top level takes the views of
+build/eco1/views and views/eco1; the LEF is release 1.1's (doc/integration.rst).
+
+The change is made as an ECO on release 1.1's routed database, as its own
+sign-off level `maggiore_eco1` (signoff/maggiore_eco1.toml, with the same
+locked limits as `maggiore`):
+
+- The frozen RTL, constraints, design.json and flow scripts are unchanged,
+  and `make` rebuilds release 1.1 in build/flow. The RTL, model and bench
+  changes are patches in eco/eco1 that `make` applies to copies in
+  build/eco1, where the frozen scripts run in a root of their own.
+- eco/eco1/cones.py finds every register and port whose function differs
+  between release 1.1's netlist and the patched RTL's, matched by name: the
+  two clip registers of each lane, the queue bits 14 and 62, the output
+  registers of `out_data[14]` and `out_data[62]`, and those two ports.
+- The ECO stage (eco/eco1/eco.tcl) copies their cones into the routed
+  database on the fill nearest to their pins, keeps every start cell locked,
+  removes the two tie cells, joins each new flip-flop to a neighbouring bit's
+  clock leaf and scan chain, and routes the touched nets again. Two timing
+  rounds found nothing to repair. The frozen final stage and the base's view
+  rules then run on the ECO's database.
+- `[frozen]` keeps ports, pins, pin order, outline, placement and clock tree,
+  with the tie cells and the new sinks listed. The ECO added 30 cells, moved
+  none and rerouted 131 nets. Its models add the 16 arcs of the two ports and
+  move 72 others by more than 1 ps, each with its cause in
+  runs/16-release-1.2.
+- `make signoff` builds and signs off both levels, and the base level keeps
+  release 1.1's views in views/.
+
+On a clean clone of commit 5721dd1, with build/ linked to an empty folder:
+
+| Run | Verdict |
+| --- | --- |
+| `make signoff` | `SIGNOFF PASS maggiore: 29 passed; not applicable: lock, frozen, antenna, levels, faults` and `SIGNOFF PASS maggiore_eco1: 30 passed; not applicable: lock, antenna, levels, faults`, `PASS own checks` and `PASS view checks` on both levels, `PASS eco1 view checks`, `PASS base unchanged` before and after the ECO |
+| `signoff lock` | `LOCK PASS` |
+| `signoff run signoff/maggiore.toml --release` | `SIGNOFF PASS maggiore: 30 passed; not applicable: frozen, antenna, levels, faults` |
+| `signoff run signoff/maggiore_eco1.toml --release` | `SIGNOFF PASS maggiore_eco1: 31 passed; not applicable: antenna, levels, faults` |
 
 ## Layout of the repository
 
