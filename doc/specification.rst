@@ -1189,8 +1189,9 @@ Sign-off
 The ECO is signed off as a level of its own, ``maggiore_eco1``, with the same
 locked limits as ``maggiore``. Its ``[frozen]`` table takes the base's final
 database as the start and keeps the ports, pins, pin order, outline,
-placement and clock tree. Its exceptions cover only the removed fillers,
-decaps and tie cells and the new clock sinks. The level has the ECO's own
+placement and clock tree. Its exceptions name only the two removed tie
+cells and the eight new clock sinks, because the check does not count the
+fill and decap removed under the new cells. The level has the ECO's own
 goals, release 1.1's power goal and the project's own margins, as below.
 
 .. list-table::
