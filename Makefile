@@ -95,7 +95,7 @@ function:
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in model-test function place check_floorplan check_floorplan_fails early \
-	  eco1-model-test eco1-function eco1-early; do \
+	  eco1-model-test eco1-function eco1-early eco2-function eco2-early; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
@@ -105,43 +105,47 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-# The whole run of the sign-off command on both levels' final layouts, the project's own scripts on each
-# final netlist, and the checks of each level's views, which read the sign-off's report. The runs of the
-# two levels go side by side, each with its log under build/signoff. The base's databases are hashed again
-# once the ECO has run beside them.
+# The whole run of the sign-off command on the three levels' final layouts, the project's own scripts on
+# each final netlist, and the checks of each level's views, which read the sign-off's report. The runs of
+# the levels go side by side, each with its log under build/signoff. The base's and ECO 1's databases are
+# hashed again once ECO 2 has run beside them.
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_LEVELS := maggiore maggiore_eco1 maggiore_eco2
+OWN_CHECK_RULES := base-own-checks eco1-own-checks eco2-own-checks
+VIEW_CHECK_RULES := check-views eco1-check-views eco2-check-views
 
-.PHONY: signoff base-unchanged base-unchanged-fails
-signoff: final views digests eco1-final eco1-views
+# $(call side_by_side,rules): runs make rules at once, each with its log and exit status under build/signoff/logs.
+side_by_side = for rule in $(1); do \
+	  { $(MAKE) --no-print-directory $$rule > $(SIGNOFF_LOGS)/$$rule.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$rule.status; } & \
+	done; wait; \
+	for rule in $(1); do \
+	  cat $(SIGNOFF_LOGS)/$$rule.log; [ "$$(cat $(SIGNOFF_LOGS)/$$rule.status)" = 0 ] || status=1; \
+	done
+
+.PHONY: signoff signoff-level-% base-unchanged base-unchanged-fails eco1-unchanged
+signoff: final views digests eco1-final eco1-views eco2-final eco2-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory base-unchanged base-unchanged-fails eco1-cones-fails || status=1; \
-	{ signoff run signoff/maggiore.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/maggiore.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/maggiore.status; } & \
-	{ signoff run signoff/maggiore_eco1.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/maggiore_eco1.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/maggiore_eco1.status; } & \
-	{ $(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FLOW)/final.v > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
-	$(MAKE) --no-print-directory eco1-own-checks > $(SIGNOFF_LOGS)/eco1_own_checks.log 2>&1; \
-	echo $$? > $(SIGNOFF_LOGS)/eco1_own_checks.status; \
-	wait; \
-	for log in maggiore maggiore_eco1 own_checks eco1_own_checks; do \
-	  cat $(SIGNOFF_LOGS)/$$log.log; [ "$$(cat $(SIGNOFF_LOGS)/$$log.status)" = 0 ] || status=1; \
-	done; \
-	{ $(MAKE) --no-print-directory check-views > $(SIGNOFF_LOGS)/check_views.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/check_views.status; } & \
-	{ $(MAKE) --no-print-directory eco1-check-views > $(SIGNOFF_LOGS)/eco1_check_views.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/eco1_check_views.status; } & \
-	wait; \
-	for check in check_views eco1_check_views; do \
-	  cat $(SIGNOFF_LOGS)/$$check.log; [ "$$(cat $(SIGNOFF_LOGS)/$$check.status)" = 0 ] || status=1; \
-	done; \
-	$(MAKE) --no-print-directory base-unchanged || status=1; \
+	$(MAKE) --no-print-directory base-unchanged eco1-unchanged base-unchanged-fails eco1-cones-fails || status=1; \
+	$(call side_by_side,$(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(OWN_CHECK_RULES)); \
+	$(call side_by_side,$(VIEW_CHECK_RULES)); \
+	$(MAKE) --no-print-directory base-unchanged eco1-unchanged || status=1; \
 	exit $$status
+
+signoff-level-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS)
+
+.PHONY: base-own-checks
+base-own-checks:
+	@$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FLOW)/final.v
 
 base-unchanged:
 	@python3 signoff/scripts/base_unchanged.py --flow $(FLOW) --reports $(FLOW)/reports --stages $(STAGES)
+
+eco1-unchanged:
+	@python3 signoff/scripts/base_unchanged.py --flow $(ECO1_FLOW) --reports $(ECO1_FLOW)/reports \
+	  --stages synth eco_route eco_timing_1 eco_timing_2 final --label "ECO 1"
 
 # A copy of the digest reports in which the placed database's recorded digest is one digit off.
 base-unchanged-fails:
@@ -159,6 +163,9 @@ include signoff/views.mk
 include flow/power.mk
 include eco/eco1/eco1.mk
 include signoff/eco1_checks.mk
+include eco/eco2/eco2.mk
+include signoff/eco2_own_checks.mk
+include signoff/eco2_view_checks.mk
 
 # PICTURES
 # The placed layout picture of the README; a committed file, rebuilt by this rule.
@@ -171,6 +178,9 @@ doc/images/routed.png: $(FLOW)/final.odb
 
 doc/images/routed_eco1.png: $(ECO1_FLOW)/final.odb
 	cp $(ECO1_FLOW)/reports/final/layout.png $@
+
+doc/images/routed_eco2.png: $(ECO2_FLOW)/final.odb
+	cp $(ECO2_FLOW)/reports/final/layout.png $@
 
 # SURVIVING MUTANTS
 # Bounded checks that mutants 3 and 102 change nothing that the lanes receive. The same checks must fail on

@@ -104,6 +104,30 @@ def trace_chains(instances, aliases):
     return chains
 
 
+# SPARE FLIP-FLOPS
+# A spare flip-flop (spare_<group>_flop<n>) may stay off the chains only if its CLK, D, SI and SE all sit on
+# the net of its own group's tie-low cell, spare_<group>_tie0.
+SPARE_FLOP = re.compile(r"spare_(\d{2})_flop\d+$")
+SPARE_PINS = ("CLK", "D", "SI", "SE")
+
+
+def spare_faults(spares, instances, aliases):
+    faults = []
+    for name in sorted(spares):
+        group = SPARE_FLOP.match(name).group(1)
+        tie = instances.get(f"spare_{group}_tie0")
+        tie_net = resolve(tie[1].get("L", ""), aliases) if tie and tie[0].startswith("TIELO") else ""
+        if not tie_net:
+            faults.append(f"spare flip-flop {name} is on no chain, and no TIELO cell spare_{group}_tie0 drives a net")
+            continue
+        pins = instances[name][1]
+        loose = [f"{pin} on {resolve(pins.get(pin, ''), aliases) or 'no net'}" for pin in SPARE_PINS
+                 if resolve(pins.get(pin, ""), aliases) != tie_net]
+        if loose:
+            faults.append(f"spare flip-flop {name} is on no chain, and {', '.join(loose)}, not on its group's tie net {tie_net}")
+    return faults
+
+
 def run(label, work, step, command):
     log = f"{work}/{step}.log"
     with open(log, "w") as target:
@@ -159,8 +183,11 @@ def main():
             faults.append(f"chain {index} holds {chain['flops']} flip-flops in the netlist, {planned[index]} stitched")
     scan_flops = {name for name, (cell, pins) in instances.items() if cell.startswith("SDFH")}
     on_chains = set().union(*(chain["members"] for chain in traced))
-    if scan_flops - on_chains:
-        faults.append(f"{len(scan_flops - on_chains)} scan flip-flops are on no chain")
+    off_chains = scan_flops - on_chains
+    spares = {name for name in off_chains if SPARE_FLOP.match(name)}
+    faults += spare_faults(spares, instances, aliases)
+    if off_chains - spares:
+        faults.append(f"{len(off_chains - spares)} scan flip-flops are on no chain")
 
     # PATTERNS
     longest = max(planned.values())
@@ -232,8 +259,9 @@ def main():
         for fault in faults[1:]:
             print(fault)
         fail(label, f"{len(faults)} faults, {faults[0]}")
+    tied = f", {len(spares)} spare flip-flops on their tie nets" if spares else ""
     print(f"PASS scan {label}: {CHAINS} chains, {total_flops} flip-flops, {sum(compared)} bits shifted out as expected "
-          f"(seed {arguments.seed}, ring clock paused for {PAUSE_CYCLES} cycles)")
+          f"(seed {arguments.seed}, ring clock paused for {PAUSE_CYCLES} cycles){tied}")
 
 
 if __name__ == "__main__":

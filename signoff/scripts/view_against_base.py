@@ -111,12 +111,19 @@ def arcs(path):
 
     found = {}
     pins = []
+    directions = {}
     for group in cells[0][3]:
         if group[0] == "pin":
             pins.append(group)
         elif group[0] == "bus":
             pins.extend(member for member in group[3] if member[0] == "pin")
+            bus = dict(item for item in group[2] if isinstance(item[1], str))
+            for member in group[3]:
+                if member[0] == "pin":
+                    directions[member[1][0]] = bus.get("direction", "")
     for pin in pins:
+        own = dict(item for item in pin[2] if isinstance(item[1], str))
+        directions[pin[1][0]] = own.get("direction", directions.get(pin[1][0], ""))
         for timing in (group for group in pin[3] if group[0] == "timing"):
             attributes = {key: value for key, value in timing[2] if isinstance(value, str)}
             key = (pin[1][0], attributes.pop("related_pin", ""), attributes.pop("timing_type", "combinational"),
@@ -139,7 +146,7 @@ def arcs(path):
             found[key] = (attributes, tables)
     if not found:
         raise ValueError("no arcs")
-    return found
+    return found, directions
 
 
 def describe(key):
@@ -156,7 +163,20 @@ def where(name, index, point):
     return f"{points[point]:g} {'ps' if name.endswith('_constraint') else 'fF'}"
 
 
-def compare(eco, base, new_pins):
+# A pin that one model lacks, or whose direction changed, is a fault even where no arc shows it.
+def compare_pins(eco, base, release):
+    faults = []
+    for pin in sorted(set(eco) | set(base)):
+        if pin not in base:
+            faults.append(f"pin {pin}: {eco[pin] or 'no direction'} in the ECO, no such pin in release {release}")
+        elif pin not in eco:
+            faults.append(f"pin {pin}: {base[pin] or 'no direction'} in release {release}, no such pin in the ECO")
+        elif eco[pin] != base[pin]:
+            faults.append(f"pin {pin}: {eco[pin]} in the ECO, {base[pin]} in release {release}")
+    return faults
+
+
+def compare(eco, base, new_pins, release):
     faults = []
     moves = []
     new = 0
@@ -164,17 +184,19 @@ def compare(eco, base, new_pins):
         if key[0] in new_pins:
             new += 1
         else:
-            faults.append(f"{describe(key)}: in the ECO, not in release 1.1")
+            faults.append(f"{describe(key)}: in the ECO, not in release {release}")
     for key in sorted(set(base) - set(eco)):
-        faults.append(f"{describe(key)}: in release 1.1, not in the ECO")
+        faults.append(f"{describe(key)}: in release {release}, not in the ECO")
     for key in sorted(set(eco) & set(base)):
         eco_attributes, eco_tables = eco[key]
         base_attributes, base_tables = base[key]
         if eco_attributes != base_attributes:
-            faults.append(f"{describe(key)}: attributes {eco_attributes} against {base_attributes} in release 1.1")
+            faults.append(f"{describe(key)}: attributes {eco_attributes} against {base_attributes} "
+                          f"in release {release}")
             continue
         if sorted(eco_tables) != sorted(base_tables):
-            faults.append(f"{describe(key)}: tables {sorted(eco_tables)} against {sorted(base_tables)} in release 1.1")
+            faults.append(f"{describe(key)}: tables {sorted(eco_tables)} against {sorted(base_tables)} "
+                          f"in release {release}")
             continue
         worst = (0.0, "", "")
         shapes = True
@@ -182,7 +204,7 @@ def compare(eco, base, new_pins):
             eco_index, eco_values = eco_tables[name]
             base_index, base_values = base_tables[name]
             if eco_index != base_index or len(eco_values) != len(base_values):
-                faults.append(f"{describe(key)}: {name} has another index or size than in release 1.1")
+                faults.append(f"{describe(key)}: {name} has another index or size than in release {release}")
                 shapes = False
                 break
             for point, (now, before) in enumerate(zip(eco_values, base_values)):
@@ -197,9 +219,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pair", nargs=2, action="append", required=True, metavar=("ECO", "BASE"))
     parser.add_argument("--new-pin", action="append", default=[])
+    parser.add_argument("--release", default="1.1")
     parser.add_argument("--table", required=True)
     parser.add_argument("--label", default="against_base")
     arguments = parser.parse_args()
+    release = arguments.release
 
     faults = []
     rows = []
@@ -208,16 +232,17 @@ def main():
     for eco_path, base_path in arguments.pair:
         model = os.path.basename(eco_path)
         try:
-            eco = arcs(eco_path)
+            eco, eco_pins = arcs(eco_path)
         except (OSError, ValueError, IndexError) as error:
             faults.append(f"{model}: {eco_path}: {error}")
             continue
         try:
-            base = arcs(base_path)
+            base, base_pins = arcs(base_path)
         except (OSError, ValueError, IndexError) as error:
             faults.append(f"{model}: {base_path}: {error}")
             continue
-        model_faults, moves, model_new = compare(eco, base, set(arguments.new_pin))
+        faults.extend(f"{model}: {fault}" for fault in compare_pins(eco_pins, base_pins, release))
+        model_faults, moves, model_new = compare(eco, base, set(arguments.new_pin), release)
         faults.extend(f"{model}: {fault}" for fault in model_faults)
         compared += len(set(eco) & set(base))
         new += model_new
@@ -232,14 +257,14 @@ def main():
     for fault in faults[:40]:
         print(f"  {fault}")
     if faults:
-        added = sum(fault.endswith("in the ECO, not in release 1.1") for fault in faults)
-        missing = sum(fault.endswith("in release 1.1, not in the ECO") for fault in faults)
-        print(f"FAIL {arguments.label}: {len(faults)} faults in {len(arguments.pair)} models against release 1.1, "
-              f"{added} new and {missing} missing arcs, first: {faults[0]}")
+        added = sum(fault.endswith(f"in the ECO, not in release {release}") for fault in faults)
+        missing = sum(fault.endswith(f"in release {release}, not in the ECO") for fault in faults)
+        print(f"FAIL {arguments.label}: {len(faults)} faults in {len(arguments.pair)} models against release "
+              f"{release}, {added} new and {missing} missing arcs, first: {faults[0]}")
         return 1
-    pins = ", ".join(arguments.new_pin) or "no pin"
-    print(f"PASS {arguments.label}: {len(arguments.pair)} models, {compared} arcs as in release 1.1 and {new} new on "
-          f"{pins}, {len(rows)} moved by more than {TOLERANCE_PS:.0f} ps, table in {arguments.table}")
+    added = f"{new} new on {', '.join(arguments.new_pin)}" if arguments.new_pin else "no new arc"
+    print(f"PASS {arguments.label}: {len(arguments.pair)} models, {compared} arcs as in release {release} and "
+          f"{added}, {len(rows)} moved by more than {TOLERANCE_PS:.0f} ps, table in {arguments.table}")
     return 0
 
 
