@@ -182,6 +182,13 @@ doc/images/routed_eco1.png: $(ECO1_FLOW)/final.odb
 doc/images/routed_eco2.png: $(ECO2_FLOW)/final.odb
 	cp $(ECO2_FLOW)/reports/final/layout.png $@
 
+# The spare groups of ECO 2 with the 25 um reach of each group's centre, drawn from the final DEF.
+doc/images/spares_eco2.png: $(ECO2_FLOW)/final.odb eco/eco2/spare_picture.py eco/eco2/spares.py
+	klayout -zz -rd def_file=$(ECO2_FLOW)/final.def -rd out_file=$@ -rd width=900 \
+	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)" \
+	  -r eco/eco2/spare_picture.py
+	rm -f $(basename $@).gds
+
 # SURVIVING MUTANTS
 # Bounded checks that mutants 3 and 102 change nothing that the lanes receive. The same checks must fail on
 # two mutants that the bench catches, and must reach both divergences. They take about an hour.

@@ -5,9 +5,11 @@ The plan was reviewed by working concrete cases through it. Findings 1 to 7
 come from the plan's review and findings 8 to 11 from a second review of the
 plan. Findings 12 to 17 come from the review of ECO 1's plan for release 1.2.
 Its first plan put a sticky status bit in bit 111 of the ring's read-back
-word, and findings 14, 15 and 17 apply to that plan alone. Every fix is in
-Specification or Interface, and those of ECO 1 are described in
-Specification, ECO 1.
+word, and findings 14, 15 and 17 apply to that plan alone. Findings 18 to 24
+come from the review of ECO 2's plan for release 1.3. Its first plan also
+opened the abstract over the keep-out, and finding 20 applies to that plan
+alone. Every fix is in Specification, Interface or Integration notes, and
+those of the ECOs are described in Specification, ECO 1 and ECO 2.
 The results of the tests and runs named here are recorded in ``runs/``.
 
 .. list-table::
@@ -195,3 +197,86 @@ The results of the tests and runs named here are recorded in ``runs/``.
      - minor
      - None needed. Both cases are gone with the status bit.
      - No test beyond the existing reset runs
+   * - 18
+     - About 60 spare ``SDFH`` flip-flops, whose clock pins sit on tie nets,
+       are new instances with a clock pin. The ``[frozen]`` check's
+       ``clock_tree`` item lists every such instance as a new sink, as ECO
+       1's eight new flip-flops showed, so with only the removed cells under
+       ``except`` the check fails.
+     - serious
+     - ``except`` also names ``spare_*``, with its reason, and the project's
+       own check confirms that every spare's clock pin is on its group's tie
+       net.
+     - ``frozen`` passes on ``maggiore_eco2`` with only the removed cells and
+       ``spare_*`` excepted
+   * - 19
+     - The project's scan shift check collects every ``SDFH`` instance of the
+       final netlist and fails on any that no chain reaches ("60 scan
+       flip-flops are on no chain"). Stitching the spares would not help,
+       because a spare with its clock tied does not shift.
+     - serious
+     - The check passes over a spare flip-flop only where its clock, data,
+       scan-in and scan-enable pins are all on its group's tie net.
+     - ECO 2's own checks, and a copy with one spare's scan-in taken off its
+       tie net, which must fail
+   * - 20
+     - In the first plan the abstract is opened over the keep-out. The view
+       checks then fail ("M1 is open over the keep-out at 157.302 88.596
+       um"), the released abstracts of releases 1.1 and 1.2 are rewritten,
+       and no placement is gained, because the kit defines no OVERLAP layer
+       and the top level's macro check compares bounding boxes.
+     - serious
+     - The abstract stays as it is. Integration notes, Release 1.3 says where
+       the top level puts the PLL against the keep-out.
+     - ECO 2's abstract equals release 1.2's, and the view checks pass on
+       every level
+   * - 21
+     - Removing tree buffers and buffers without a load moves live paths,
+       with hold at +10.4 ps. The input of a delay buffer without a sink
+       (``BUFx12f``, 2.71 fF at FF) sits on a ``core_clk`` net balanced to
+       within 5 ps. ECO 1's two new sinks on one leaf moved it by 0.4 ps and
+       took a path from +10.0 to +9.6 ps. The paths that fail are unchanged
+       ones, which a repair limited to the ECO's nets cannot reach.
+     - serious
+     - A cell is removed only where every path that the lightened net
+       launches, captures or carries keeps 3 ps over the margins on the
+       start's extraction. Any other cell stays and is listed with its net
+       and slack.
+     - The timing after routing, with hold of at least +10 ps at FF and setup
+       of at least +28 ps at SS, and the record, which lists each removal
+       with its net and slack
+   * - 22
+     - With the spares of the first plan, a register added later in metal
+       cannot keep the hold margin. A spare flip-flop whose clock joins the
+       nearest leaf 25 um away adds its pin and 3 to 4 fF of wire, about
+       1.5 ps at ECO 1's rate, on leaves that hold within 0.5 ps of the
+       margin. A metal-only change cannot add a delay cell, and the first
+       plan's groups held none.
+     - serious
+     - Each group holds two of the kit's hold delay cells (``HB4xp67``), and a
+       spare flip-flop joins a leaf whose registers keep 3 ps over the margin
+       at FF.
+     - The record, which gives for each group the nearest ``core_clk`` leaf
+       that meets the rule and its distance
+   * - 23
+     - The goals on added cells and rerouted nets had no basis. ECO 1 changed
+       131 nets for 30 cells, about 2.2 nets beyond its own for each new
+       cell, which gives about 800 for some 400 spares, twice the planned
+       400. Covering the logic takes about 31 groups of 15 cells.
+     - serious
+     - Each group sits in one or two abutting runs of fill with no signal
+       wire over its pins on M1 or M2, and the goals are ``cells_added`` at
+       most 600 and ``nets_rerouted`` at most 800. The dense logic allows
+       such a group for only part of the groups, and the others are spread
+       over more rows (Specification, ECO 2).
+     - The goals on ``maggiore_eco2``, and the record, which gives the nets
+       changed for each group
+   * - 24
+     - ``dont_touch`` set too early leaves the spares off the supply. The
+       installed OpenROAD skips ``dont_touch`` instances in
+       ``global_connect`` and refuses to connect their pins, so ``grid``
+       would fail and a later metal-only change could not cut a tie.
+     - minor
+     - ``dont_touch`` is set after the tie connections and the supply
+       connection, and the metal-only procedure clears it first.
+     - ``grid`` and ``lvs`` pass on ``maggiore_eco2``

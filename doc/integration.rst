@@ -24,6 +24,12 @@ ECO on release 1.1's routed database and is signed off as a level of its own,
 changes for the top level. The ECO's own figures are in runs/16-release-1.2
 and are not repeated here.
 
+Release 1.3 adds spare cells for later metal-only changes and removes cells
+that serve nothing (ECO 2). It is made on release 1.2's routed database and
+signed off as the level ``maggiore_eco2`` (Specification, ECO 2). Release 1.3
+below gives what it changes for the top level, and its figures are in
+runs/17-release-1.3.
+
 Release 1.2
 -----------
 
@@ -67,6 +73,49 @@ reference registers, timing margins, port skew, clock-pin slew, power and
 static drop are in runs/16-release-1.2, and the tables of this note give
 those of release 1.1.
 
+Release 1.3
+-----------
+
+ECO 2 keeps the function, the outline, the pins, the supply grid, the
+placement of every remaining cell and the scan chains of release 1.2. The
+ports, budgets, resets, clocks, latency and rates do not change. For the top
+level the changes are these:
+
+- The GDS and the netlist change. The netlist gains the spare groups and
+  loses the cells that the sweep removed, buffers without a load and clock
+  tree delay buffers without a sink. The GDS of release 1.3 replaces that of
+  release 1.2 whole.
+- The LEF abstract does not change. It must equal release 1.2's byte for
+  byte, which is release 1.1's, so the block's placement and the routing
+  around it stay as before.
+- The timing models hold release 1.2's pins and arcs. An arc moves only where
+  a net lightened by the sweep explains it, and runs/17-release-1.3 lists
+  every arc that moved by more than 1 ps with its cause, together with the
+  reference registers, margins, port skew, clock-pin slew, power and static
+  drop of release 1.3.
+
+The views of release 1.3 are committed in ``views/eco2/``, and ``make
+eco2-views`` writes the whole set into ``build/eco2/views``.
+
+Each spare group holds 15 cells named ``spare_<group>_<cell>`` (for example
+``spare_07_flop0``) and a tie net ``spare_<group>_low``, driven by the
+group's ``TIELOx1``. Every input of a spare is on that net, the flip-flops'
+clock, data, scan-in and scan-enable pins included, and every output is
+open. The spare flip-flops are therefore on no clock tree and no scan chain.
+The spares carry ``dont_touch`` in the block's database, which a later
+metal-only change of the block clears on the cells it uses. A top-level flow
+that reads the block's netlist must keep the spares and their tie nets as
+they are, and must not sweep them as logic without a load.
+
+The PLL goes outside the block's rectangle, beside its north-east corner,
+where the keep-out lies. The abstract is one rectangle, obstructed on every
+layer from M1 to M7 over the keep-out as over the rest of the block, because
+the requirements keep the keep-out obstructed on those layers. The kit's
+technology LEF defines no OVERLAP layer, so a top-level placer takes the whole
+rectangle as occupied and no macro can sit in the notch. The keep-out
+therefore serves neither the placement nor the routing of the top level. The
+same holds for releases 1.0.1 to 1.2, whose abstract release 1.3 keeps.
+
 Instance, views and corners
 ---------------------------
 
@@ -75,7 +124,8 @@ Instance, views and corners
 committed under ``views/``, and every whole sign-off run checks that the
 committed copies equal the ones just built. The views of release 1.2 are
 written into ``build/eco1/views`` and committed under ``views/eco1/`` in the
-same way (Release 1.2).
+same way (Release 1.2), and those of release 1.3 into ``build/eco2/views``
+and ``views/eco2/`` (Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +369,9 @@ DEF of the signed-off database. The outline is fixed since RTL freeze.
      - 47.760 to 131.760
      - 148.372 x 84.000
 
-The keep-out is reserved for the sample-clock PLL. It holds no cells and no
-routing on M1 to M7, and its routing part reaches the north and east die
+The keep-out is reserved for the sample-clock PLL, which the top level places
+beside it, outside the block's rectangle (Release 1.3). It holds no cells and
+no routing on M1 to M7, and its routing part reaches the north and east die
 edges, so no block wire lies between the keep-out and those edges. The routing
 part starts 0.036 um above the placement part, where the rail of the row below
 runs. The abstract obstructs M1 to M7 over the whole routing part. We checked
@@ -983,6 +1034,8 @@ restitching leaves true. The 4,568 flip-flops in all are those that the
 project's scan shift check moved a pattern through on the final netlist of
 release 1.1 (runs/15-release-1.1). Release 1.2 adds its new flip-flops to
 the nearest ``core_clk`` chains, and its lengths are in runs/16-release-1.2.
+Release 1.3 keeps those lengths, and its spare flip-flops are on no chain
+(Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -1060,8 +1113,17 @@ Known limits
   not at ``scan_out``. Shift is shown by the project's own scan shift check.
 - Power and IR come from an activity run without cell delays, so glitch
   power is left out.
+- The spare groups of release 1.3 are spread in the dense logic. The plan
+  put each group in one or two abutting runs of fill with no signal wire over
+  its pins on M1 or M2, but in the centre of the south band no run of fill is
+  long enough in two abutting rows. There a group's cells are placed one by
+  one on the nearest free fill, over up to about 11 rows, and the detailed
+  router moves the wires that lie over their pins. A metal-only change with
+  such a group needs longer wires between its cells. Specification, ECO 2
+  gives each group's rows and runs of fill.
 - This note gives the margins and limits of release 1.1. Those of release
-  1.2 are in runs/16-release-1.2.
+  1.2 are in runs/16-release-1.2, and those of release 1.3 in
+  runs/17-release-1.3.
 
 What was read and what was not
 ------------------------------
@@ -1084,5 +1146,5 @@ sign-off's slacks. Their figures for these views are those of
 runs/15-release-1.1. We did not open the GDS in a viewer beyond the layout
 picture, and did not time the block inside a real top level.
 
-The notes on release 1.2 give no figure of their own, and the ECO's figures
-are in runs/16-release-1.2.
+The notes on releases 1.2 and 1.3 give no figure of their own, and the ECOs'
+figures are in runs/16-release-1.2 and runs/17-release-1.3.

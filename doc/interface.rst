@@ -501,8 +501,12 @@ cancelled segment would otherwise be taken by the next job.
 Scan
 ----
 
-In scan shift (``scan_en`` = 1, both clocks at 100 MHz) every flip-flop is on
-one of nine chains: chains 0 to 7 on ``core_clk`` and chain 8 on ``ring_clk``.
+In scan shift (``scan_en`` = 1, both clocks at 100 MHz) every working
+flip-flop is on one of nine chains: chains 0 to 7 on ``core_clk`` and chain 8
+on ``ring_clk``. From release 1.3 on, the spare flip-flops of the spare groups
+(Specification, ECO 2) are on no chain. Their clock, data, scan-in and
+scan-enable pins sit on their group's tie-low net, so they hold no state that
+a test can see.
 The scan flip-flops have only a QN output, so each flip-flop of a chain
 inverts the bit that it passes on. A chain of odd length therefore inverts its
 data from ``scan_in`` to ``scan_out``, and one of even length does not. The

@@ -1240,3 +1240,287 @@ Verification
   the four-state reset simulation run on the ECO's final netlist.
 
 The results of the ECO's runs are recorded in runs/16-release-1.2.
+
+ECO 2
+-----
+
+Release 1.2 is signed off, and a later fix should be possible in metal alone.
+The block holds no spare cells, which is why ECO 1 had to change base layers
+as well. ECO 2 places groups of spare cells across the standard-cell area and
+removes the logic cells that serve nothing. The function does not change.
+Like ECO 1 it is made on the routed database of the release before it,
+release 1.2's, and it arrives with release 1.3.
+
+What changes
+~~~~~~~~~~~~
+
+- Spare groups are added on fill. A tie-low cell in each group holds every
+  input of the group, and every output is left open, so a spare draws leakage
+  only.
+- The sweep removes logic cells none of whose outputs drives a load or a
+  port, where the paths around them keep their margins (see Sweep).
+- Every other start cell keeps its place and its master. The ports, pins,
+  outline, supply grid, scan chains and clock tree are those of release 1.2,
+  apart from the tree buffers that the sweep removes, and the abstract does
+  not change.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group holds 15 LVT cells, 7.18 um of cell width in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Names in the group
+   * - 2 ``SDFHx1``, the block's scan flip-flop
+     - ``flop0``, ``flop1``
+   * - 2 ``NAND2x1``
+     - ``nand0``, ``nand1``
+   * - 2 ``NOR2x1``
+     - ``nor0``, ``nor1``
+   * - 2 ``INVx1``
+     - ``inv0``, ``inv1``
+   * - 1 ``BUFx2``
+     - ``buf0``
+   * - 1 ``AOI22x1``
+     - ``aoi0``
+   * - 1 ``OAI22x1``
+     - ``oai0``
+   * - 1 ``XOR2x2``
+     - ``xor0``
+   * - 2 ``HB4xp67``, the kit's hold delay cell, as used by the hold repair
+     - ``delay0``, ``delay1``
+   * - 1 ``TIELOx1``
+     - ``tie0``
+
+A spare is named ``spare_<group>_<cell>`` with a two-digit group number (for
+example ``spare_07_nand1``), and the group's tie net is
+``spare_<group>_low``. The tie cell holds the clock, data, scan-in and
+scan-enable pins of both flip-flops as well, so a spare's clock pin joins no
+tree. The spares join no scan chain. The two delay cells are there because a
+metal-only change cannot add a cell, and a new register on a leaf that holds
+close to the margin may need one (Design review, finding 22).
+
+No standard cell's centre may lie more than 25 um (Manhattan) from the centre
+of a group, taken as the centre of the box around the group's cells. The
+groups cover the south band, the region below the keep-out and the channels
+of the SRAM pairs, and are numbered from the south-west in bands of 25 um.
+
+The plan put each group in one or two abutting runs of fill with no signal
+wire over its pins on M1 or M2. The routed database does not allow that in
+the dense logic. The centre of the south band holds about 490 cells per
+100 um2, and no run of fill there is long enough in two abutting rows, which
+would need about 3.6 um in each, so the groups there deviate from the plan.
+eco/eco2/spares.py places each group in two steps:
+
+1. The group is tried in one row or in two abutting rows, each row side by
+   side on one run of fill, within 6 um of the target point.
+2. Where that fails, the cells are placed one by one, the tie cell first and
+   then the widest, each on the nearest free fill. Such a group spreads over
+   up to about 11 rows.
+
+In both steps a signal wire over a cell's pins or M2 obstructions costs as
+much as 2 um of distance. Wires that still lie over spare pins are left to the
+detailed router, which moves them, and they count in ``nets_rerouted``. The
+table below is written by eco/eco2/group_table.py (``make eco2-group-table``)
+from ECO 2's final database and the stage's reports. It gives each group's
+place, how many rows and runs of fill it takes, the wires that lay over its
+pins, the nets changed around it, and the nearest ``core_clk`` leaf that a
+spare flip-flop may join (see Metal-only change procedure).
+
+.. image:: images/spares_eco2.png
+   :alt: Spare groups of ECO 2 in red, with the 25 um reach of each group's centre in green
+
+The picture (``make doc/images/spares_eco2.png``, from ECO 2's final DEF) shows
+the standard cells, the SRAMs, the spares in red and the 25 um reach of each
+group's centre in green.
+
+.. include:: spare_groups.rst
+
+Sweep
+~~~~~
+
+The sweep runs first, on the start database. It finds, by query, every logic
+cell none of whose outputs drives an input pin or a port, and repeats until
+none is left, because a removal can leave the driver of the removed cell
+without a load. Every cell of a pass is judged before any of them is removed.
+
+A cell is removed only where every path that its input nets launch, capture
+or carry keeps 3 ps over the project's margins on the start's extraction.
+That is a hold slack of at least +13 ps at FF and a setup slack of at least
++31 ps at SS. For a clock net it covers every path from or to a register
+below the net. Any other cell stays and is listed with its net and slack in
+the sweep report.
+
+The 3 ps is there because a lighter net moves paths that the ECO does not
+touch. The input of an unloaded tree buffer (``BUFx12f``, 2.71 fF at FF) sits
+on a ``core_clk`` net balanced to within 5 ps, and in ECO 1 two new sinks on
+one leaf moved it by 0.4 ps and took a path from +10.0 to +9.6 ps. A repair
+limited to the ECO's nets cannot reach such paths, so the cell stays instead
+(Design review, finding 21).
+
+.. list-table:: Sweep of the development run
+   :header-rows: 1
+
+   * - Cells
+     - Removed
+     - Kept
+   * - Buffers without a load on the merged reset copies
+     - 7 (six on ``net2123``, one on ``ring_reset[0]``)
+     - none
+   * - ``core_clk`` delay buffers left without a sink by the balancing of
+       the gates' branches
+     - 5 (``delaybuf_6``, ``7``, ``11``, ``14`` and ``15``)
+     - 5 (``delaybuf_0``, ``4``, ``5``, ``12`` and ``13``), whose leaves hold
+       10.4 to 12.1 ps at FF
+
+Release 1.1's record had counted nine merged reset copies (seven on
+``core_clk``, two on ``ring_clk``) and ten tree buffers without a sink. The
+sweep of the release build is recorded in runs/17-release-1.3.
+
+Implementation
+~~~~~~~~~~~~~~
+
+- ECO 2 starts from ECO 1's final database and runs in a root of its own,
+  ``build/eco2``, so it never writes into ``build/flow`` or ``build/eco1``.
+  The frozen RTL, constraints and flow scripts stay as they are, and the
+  level reads ECO 1's patched RTL, bench, cases and netlist.
+- The ECO stage (eco/eco2/eco.tcl) locks every start cell and reads the
+  start's extraction, with both modes timed together. It runs the sweep and
+  then plans the spare groups on the swept database.
+- Fill and decap are removed only under the spares, and filler placement
+  closes the gaps.
+- Only the nets that lost a pin and the new tie nets lose their wires and
+  are routed again, by the incremental global route and then the detailed
+  router.
+- The tie nets and the supply are connected before ``dont_touch`` is set on
+  the spares, because the tool neither connects the pins nor joins the
+  supply of a ``dont_touch`` cell (Design review, finding 24).
+- The whole block is then timed on an extraction made in a session of its
+  own (eco/eco2/eco_timing.tcl), with both modes together, and the stage
+  stops if any endpoint misses the margins. Nothing is repaired, because the
+  sweep kept every cell whose removal could cost a path its margin.
+- The frozen final stage runs in ``build/eco2``, and the base's view rules
+  write the views from its final database into ``build/eco2/views``.
+
+Sign-off
+~~~~~~~~
+
+ECO 2 is signed off as a level of its own, ``maggiore_eco2``, with the same
+locked limits as ``maggiore``. Its ``[frozen]`` table takes ECO 1's final
+database as the start and keeps the ports, pins, pin order, outline, placement
+and clock tree. Its exceptions name the cells that the sweep removes and
+``spare_*``. The spares need their entry because the ``clock_tree`` item
+counts every new instance with a clock pin as a new sink, although a spare's
+clock pin sits on its tie net (Design review, finding 18). Fill and decap
+under the spares are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal or margin
+     - Limit
+   * - ``cells_moved``
+     - 0
+   * - ``cells_added``
+     - at most 600
+   * - ``nets_rerouted``
+     - at most 800
+   * - Block power without the SRAMs, workload run at TT
+     - at most 11.25 mW, release 1.1's goal
+   * - Setup at SS
+     - at least +28 ps
+   * - Hold at FF
+     - at least +10 ps
+   * - Clock-pin slew at TT
+     - at most 60 ps
+   * - SLVT share, port skew
+     - As at release 1.2
+
+The review estimated the cover at about 31 groups of 15 cells, some 465 cells,
+within the goal of 600. The goal of 800 nets comes from ECO 1, which changed
+131 nets for its 30 new cells, 65 of them moved by the detailed router around
+the new cells, about 2.2 for each (Design review, finding 23). The number of
+groups is recorded in runs/17-release-1.3. A spare connects to nothing but its
+tie net, so the other nets changed around a group are those that the router
+moved off its pins or out of its way. The table of groups gives them for each
+group.
+
+The level's views are committed in ``views/eco2/`` and checked by its own
+rebuilt entries. The abstract must be release 1.2's byte for byte. The
+requirements keep the keep-out obstructed on M1 to M7, and the kit's
+technology LEF defines no OVERLAP layer, so the abstract stays a rectangle
+and no top-level macro can sit in the notch (Design review, finding 20). The
+timing models must hold exactly release 1.2's pins and arcs, and every arc
+that moves by more than 1 ps is listed with its cause in runs/17-release-1.3.
+``make signoff`` builds and signs off the three levels, and the stage
+digests of the base's and ECO 1's databases must be the same before and after
+ECO 2.
+
+Metal-only change procedure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix uses the spares and changes M1 to M7 only:
+
+1. Clear ``dont_touch`` on the cells that the fix uses.
+2. Cut the used inputs from the group's tie net and join them to the new
+   nets. Inputs that the fix does not use stay on the tie net.
+3. Join a flip-flop's clock pin to a leaf of its clock whose registers keep
+   3 ps over the hold margin at FF, as in ECO 1. The table under Spare groups
+   gives, for each group, the nearest ``core_clk`` leaf that meets this rule
+   and its distance.
+4. Stitch a flip-flop into the nearest chain of its clock. Its SI takes the
+   predecessor's output, the successor's SI takes its QN, and its SE joins
+   the chain's scan enable. The chain grows by one, so its data at
+   ``scan_out`` changes polarity.
+5. Where a new path needs more hold, put one of the group's delay cells into
+   it.
+6. Route the changed nets, extract and time the whole block, with hold of at
+   least +10 ps at FF and setup of at least +28 ps at SS.
+
+Verification
+~~~~~~~~~~~~
+
+- The RTL, model, bench and cases do not change. The sign-off runs the bench on ECO
+  1's patched RTL and on the netlists, ECO 2's final netlist among them, and
+  compares that netlist with the patched RTL's.
+- ``make eco2-own-checks`` runs the base's own checks on ECO 2's files: the
+  scan shift through the nine chains, the four-state reset run on the patched
+  RTL, its netlist and ECO 2's final netlist, the SLVT share and the
+  keep-out. The scan shift check passes over a spare flip-flop only where its
+  clock, data, scan-in and scan-enable pins all sit on its own group's tie net,
+  and a copy in which one spare's scan-in is on another group's tie net must
+  fail (Design review, finding 19).
+- ``make eco2-own-checks`` also runs three checks of ECO 2's final database,
+  each of which must fail on a damaged copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+     - Must fail on
+   * - ``eco2-check-spare-ties``
+     - Every group holds its 15 planned cells, every spare input is on its
+       group's tie net, that net reaches nothing else, every spare output is
+       open and every spare has ``dont_touch``
+     - A copy with one NAND2 input on another group's tie net
+   * - ``eco2-check-spare-reach``
+     - Every standard cell lies within 25 um of a group's centre
+     - A copy without the group whose loss leaves cells farthest from a
+       centre
+   * - ``eco2-check-unloaded``
+     - No logic cell is without a load but the spares and the cells that the
+       sweep kept, and no removed cell is left
+     - ECO 1's final database, which still holds the removed cells
+
+- ``make eco2-check-views`` runs the base's view checks on ECO 2's views,
+  compares the abstract with release 1.2's as committed at the release, and
+  compares every arc of the models with release 1.2's. Copies of the views
+  with a lost arc, an arc of the wrong clock, an extra pin or a pin on the
+  wrong edge must be rejected.
+- The sign-off's grid and LVS checks show every spare on the supply.
+
+The results of ECO 2's runs are recorded in runs/17-release-1.3.

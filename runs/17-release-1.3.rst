@@ -1,0 +1,238 @@
+Release 1.3: ECO 2, spare cells and the removal of unused cells
+===============================================================
+
+Release 1.2 had to change base layers because the block held no spare cells,
+and its netlist still held cells that drive nothing. ECO 2 puts 27 spare
+groups across the standard-cell area and removes 12 such cells, on release
+1.2's routed database, so that a later fix can be made in metal alone. The
+function, the floorplan, the pins, the placement of every other cell and the
+clock tree stay as they are. The frozen design and the base's and ECO 1's
+scripts are unchanged, and ECO 2 runs in its own root, build/eco2
+(Specification, ECO 2).
+
+How the ECO is made
+-------------------
+
+- eco/eco2/eco.tcl opens ECO 1's final database, locks every start cell,
+  reads ECO 1's final extraction and times both modes together.
+- The sweep finds every logic cell none of whose outputs drives an input pin
+  or a port, judges every cell of a pass before removing any, and repeats.
+  A cell goes only where every path from, to or through its input net keeps
+  3 ps over the margins (hold +13 ps at FF, setup +31 ps at SS). For a clock
+  net that covers every register below it. Three passes found 17 cells.
+- eco/eco2/spares.py plans the groups on the DEF of the swept database. It
+  picks target points greedily until every standard cell lies within 25 um
+  of a group's centre. At each point it tries the group side by side in one
+  row or two abutting rows, and otherwise places the cells one by one on the
+  nearest free fill. A wire over a cell's pins costs as much as 2 um of
+  distance.
+- The stage removes the fill under the spares, places them, ties every input
+  of a group to its tie-low cell, joins the supply, and only then sets
+  dont_touch. The lightened nets and the tie nets lose their wires, and the
+  incremental global route, filler placement and the detailed router follow.
+- eco/eco2/eco_timing.tcl times the whole block on an extraction made in a
+  session of its own and stops on any endpoint under the margins. Nothing
+  needed repair.
+
+The sweep
+---------
+
+From build/eco2/build/flow/reports/eco/sweep.txt, on ECO 1's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Role
+     - Input net
+     - Hold at FF, setup at SS (ps)
+     - Outcome
+   * - ``_65473_`` to ``_65478_`` (six ``BUFx2``)
+     - Drivers of the merged core reset copies ``core_reset[1]`` to
+       ``core_reset[6]``, which load nothing
+     - ``net2123``
+     - +117.8, +275.0
+     - removed
+   * - ``_65472_`` (``BUFx2``)
+     - Driver of a merged ring reset copy, which loads nothing
+     - ``ring_reset[0]``
+     - +76.4, +9,468
+     - removed
+   * - ``delaybuf_15_core_clk``, then ``delaybuf_14_core_clk``
+     - Delay chain without a sink
+     - ``delaynet_14_core_clk`` (no sink), then ``delaynet_16_core_clk``
+       (22 sinks)
+     - none, then +15.1, +159.1
+     - removed
+   * - ``delaybuf_7_core_clk``, then ``delaybuf_6_core_clk``
+     - Delay chain without a sink
+     - ``delaynet_6_core_clk``, then ``delaynet_5_core_clk`` (no sinks)
+     - none
+     - removed
+   * - ``delaybuf_11_core_clk``
+     - Delay buffer without a sink
+     - ``clknet_leaf_7_core_clk`` (106 sinks)
+     - +14.1, +105.7
+     - removed
+   * - ``delaybuf_0_core_clk``
+     - Delay buffer without a sink
+     - ``clknet_leaf_4_core_clk`` (1,098 sinks)
+     - +10.4, +58.2
+     - kept
+   * - ``delaybuf_5_core_clk``
+     - Head of the chain of ``delaybuf_6`` and ``delaybuf_7``
+     - ``clknet_leaf_0_core_clk`` (85 sinks)
+     - +10.5, +127.8
+     - kept
+   * - ``delaybuf_12_core_clk``, ``delaybuf_13_core_clk``
+     - Delay buffers without a sink
+     - ``clknet_leaf_6_core_clk`` (407), ``clknet_leaf_5_core_clk`` (414)
+     - +11.7, +74.1 and +11.7, +52.1
+     - kept
+   * - ``delaybuf_4_core_clk``
+     - Delay buffer without a sink
+     - ``clknet_leaf_2_core_clk`` (117 sinks)
+     - +12.1, +65.2
+     - kept
+
+So 7 of the reset-copy buffers and 5 of the 10 sinkless tree buffers went,
+and 5 tree buffers stayed, because the registers below their leaves hold
+only 10.4 to 12.1 ps at FF. Release 1.1's record counted nine merged reset
+copies (seven on ``core_clk``, two on ``ring_clk``). The sweep found seven
+buffers without a load on them: six behind the core reset's placement buffer
+and one on the ring reset. The other copies drive no buffer of their own, so
+there was nothing more to remove.
+
+The spare groups
+----------------
+
+27 groups of 15 cells (405 spares). doc/spare_groups.rst, written by
+eco/eco2/group_table.py from the final database, gives each group's centre,
+extent, fill, wires over its pins at placement, nets changed and the nearest
+``core_clk`` leaf that a spare flip-flop may join.
+
+- The farthest standard cell, ``_57843_`` (``INVx1``), lies 24.813 um from
+  the centre of group 09, against the limit of 25 um (own check
+  ``eco2-check-spare-reach``).
+- 10 groups sit side by side in one run of fill (groups 04, 13 and 23) or
+  in two abutting runs (02, 19, 21, 22 and 24 to 26), as the plan asked.
+  They lie at the south edge (02), in the east part of the region below the
+  keep-out (04, 13, 21 and 22) and in the SRAM channels (19 and 23 to 26).
+  The other 17 lie in the dense logic of the south band and below the
+  keep-out, where no run of fill holds 3.6 um in two abutting rows. Their
+  cells spread over 7 to 11 rows and 10 to 15 runs of fill, in boxes of up
+  to 13.1 x 4.3 um.
+- The same 10 groups had no signal wire over their pins or M2 obstructions
+  at placement. The other 17 had 269 between them, 5 to 30 a group. The
+  detailed router moved them: its first iteration met 266 violations, then
+  158, 150 and 10, and the guides iteration ended at 0, after 25.5 minutes
+  on eight threads.
+- The nearest register on a ``core_clk`` leaf whose registers keep 13 ps of
+  hold at FF lies within 12.4 um of 24 groups' centres. It lies 19.7, 24.4
+  and 49.1 um from groups 25, 23 and 26, which sit in the SRAM channels,
+  where few registers stand.
+
+Fill and decap: 461 cells removed under the spares, 331 added by filler
+placement in the gaps.
+
+Frozen figures
+--------------
+
+From the whole run of ``maggiore_eco2`` on the development build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item or figure
+     - Result
+     - Limit or goal
+   * - ports, pins, pin_order, outline
+     - 0 changes
+     - kept
+   * - placement
+     - 0 changes beyond the 12 removed cells listed under ``except``
+     - kept
+   * - clock_tree
+     - 0 changes beyond the 54 spare flip-flops listed under ``spare_*``
+     - kept
+   * - ``cells_added``
+     - 405
+     - at most 600
+   * - ``cells_removed``
+     - 12
+     -
+   * - ``cells_moved``, ``cells_resized``
+     - 0, 0
+     - ``cells_moved`` 0
+   * - ``nets_rerouted``
+     - 128
+     - at most 800
+
+The stage took the wires off 32 nets (27 tie nets and 5 lightened nets) and
+removed 12 nets that the removed cells drove. A comparison of the start's
+and the final DEF (eco/eco2/changed_nets.py) finds 126 nets with other wires:
+107 within 2 um of a group (1 to 10 a group), 5 lightened nets and 14
+elsewhere.
+
+Timing and power
+----------------
+
+ECO 1 from its whole run (runs/16-release-1.2), ECO 2 from the whole run of
+the development build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1
+     - ECO 2
+   * - Setup at SS, func
+     - +46.9 ps
+     - +47.9 ps
+   * - Hold at FF, func and shift
+     - +10.4 ps
+     - +10.4 ps
+   * - Hold at SS
+     - +22.8 ps
+     - +18.6 ps
+   * - Clock-pin slew at TT
+     - 53.3 ps
+     - 53.3 ps
+   * - Port skew at SS
+     - 19.4 ps
+     - 19.7 ps
+   * - Static IR drop, worst rail
+     - 0.87%
+     - 0.87%
+   * - Power on the workload run at TT
+     - 49.43 mW
+     - 49.39 mW
+   * - Block's own power, ``power_mw - macro_power_mw``
+     - 10.190 mW
+     - 10.154 mW (goal at most 11.25)
+   * - Placed cells, cell area
+     - 37,228, 5,147.1 um2
+     - 37,621, 5,197.6 um2
+   * - Registers (working)
+     - 4,576
+     - 4,576
+   * - SLVT share
+     - 0.16%
+     - 0.16% (59 of 37,621)
+   * - DRC, stock markers
+     - 0, 30,431
+     - 0, 30,478
+
+The ECO's own timing round on its extraction read setup +47.9 ps at SS and
+hold +10.4 ps at FF over the whole block, with no endpoint under the margins.
+
+Hold at SS fell by 4.2 ps on the same path as in ECO 1, from
+``position.step[0]`` to ``position.group_step[1]``. Its launch clock runs
+through ``clkbuf_leaf_7_core_clk``, whose net lost ``delaybuf_11_core_clk``
+and now drives only the clock gate ``position.start_position_gate``, so the
+launch arrives earlier. At FF, where the project's margin applies, the sweep
+had measured +14.1 ps on every path from and to the registers below that
+net, and the whole block holds +10.4 ps after the ECO. Hold at SS has no
+margin of its own beyond zero.
+The block's own power fell by 0.036 mW. The share of the removed cells and
+that of the spares' leakage were not split.

@@ -7,41 +7,45 @@ interpolated points (8-tap sinc, 4-tap cubic, or linear where the record is
 steep), each with the minimum and maximum of the raw samples it stepped over,
 so that a glitch narrower than the zoom step stays visible. It is one flat
 ASAP7 block for 1.0625 GHz (941 ps at SS) with two lanes and six
-fakeram_256x128 SRAMs. Release 1.2 is release 1.1 with ECO 1, which puts a
-clip bit into every output point (bit 14 of each slot) and is made on release
-1.1's routed database. It is signed off (see Status).
+fakeram_256x128 SRAMs. Release 1.3 is release 1.2 with ECO 2, which puts 27
+groups of spare cells across the standard-cell area, so that a later fix can
+be made in metal alone, and removes 12 cells that drove nothing. It is made on
+release 1.2's routed database, and the function does not change. Release 1.2
+is release 1.1 with ECO 1, which puts a clip bit into every output point (bit
+14 of each slot). See Status for what is signed off.
 
-![Routed layout](doc/images/routed_eco1.png)
+![Routed layout](doc/images/routed_eco2.png)
 
-The picture is the routed design of release 1.2 (M1 to M7, from the GDS of
-ECO 1's final database, runs/16-release-1.2): the six SRAMs along the north
+The picture is the routed design of release 1.3 (M1 to M7, from the GDS of
+ECO 2's final database, runs/17-release-1.3): the six SRAMs along the north
 edge in three mirrored pairs with their pins in shared channels, the PLL
-keep-out at the north-east, and the logic below. ECO 1 moved no cell, so the
-picture of release 1.1 (doc/images/routed.png) looks the same.
-doc/images/placed.png shows the placed design.
+keep-out at the north-east, and the logic below. No ECO moved a cell, so the
+pictures of releases 1.1 and 1.2 (doc/images/routed.png and routed_eco1.png)
+look the same. doc/images/spares_eco2.png shows where the spare groups sit,
+and doc/images/placed.png the placed design.
 
 ## Targets
 
-Every figure is measured on the ECO level, `maggiore_eco1`, by `make signoff`
-on a clean clone of commit 5721dd1, whose build folder started empty
-(runs/16-release-1.2), unless its source says otherwise. The frozen RTL is that
-of commit 81c9aa5 with eco/eco1/rtl.patch applied.
+Every figure is measured on the ECO 2 level, `maggiore_eco2`, by its whole
+sign-off run on the development build of ECO 2 (runs/17-release-1.3), unless its
+source says otherwise. The frozen RTL is that of commit 81c9aa5 with
+eco/eco1/rtl.patch applied; ECO 2 changes no RTL.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup slack, func, SS with extracted parasitics | >= 0, and at least the 28 ps of uncertainty since release 1.1 | +46.9 ps (+48.6 ps in release 1.1) | signoff slack |
-| Hold slack, func and shift, FF | >= 0, and the 10 ps margin of runs/10 | +10.4 ps in both modes (+22.8 ps at SS) | signoff slack |
+| Setup slack, func, SS with extracted parasitics | >= 0, and at least the 28 ps of uncertainty since release 1.1 | +47.9 ps (+46.9 ps in release 1.2) | signoff slack |
+| Hold slack, func and shift, FF | >= 0, and the 10 ps margin of runs/10 | +10.4 ps in both modes (+18.6 ps at SS) | signoff slack |
 | Setup slack, shift, SS, and the crossings' maximum delays | >= 0 | +754 ps (job word crossing, 941 ps bound) | signoff slack |
-| Port budgets (tile 423 ps, out 376 ps, ring 5 ns), skew at port registers | in the SDC | met; port skew 19.4 ps at SS (at most 47) | signoff sdc, clocks |
+| Port budgets (tile 423 ps, out 376 ps, ring 5 ns), skew at port registers | in the SDC | met; port skew 19.7 ps at SS (at most 47) | signoff sdc, clocks |
 | Clock-pin slew at TT | <= 60 ps | 53.3 ps | signoff clocks |
 | Slew, capacitance and fanout at every pin | Liberty's limits | 0 pins over; worst slew 259 ps against 320 at SS | signoff electrical |
 | A buffer at each switching port | every port | met | signoff electrical |
-| SLVT share of cells | <= 32% | 0.16% (59 of 37,228 cells) | own check, runs/16-release-1.2 |
+| SLVT share of cells | <= 32% | 0.16% (59 of 37,621 cells) | own check, runs/17-release-1.3 |
 | Static IR drop per rail | <= 3% | 0.87% on the worst rail | signoff ir |
 | DRC, LVS, routing | no violation | 0 violations (deck on 62 of 308 windows), clean, 0 | signoff drc, lvs, routing |
 | Utilization at floorplan | 54% of the core less the keep-out, set at RTL freeze | 53.03% (48.61% of the whole core) in release 1.1, the outline of 54.00% kept | floorplan stage |
 | Die outline | at most 28,284 um2, fixed at RTL freeze | 211.194 x 133.920 um, 28,283.1 um2 | signoff goals, placement |
-| Placed cells | about 40,000 (plan estimate about 46,000) | 37,228 plus taps and fill (37,200 in release 1.1) | signoff placement, runs/16-release-1.2 |
+| Placed cells | about 40,000 (plan estimate about 46,000) | 37,621 plus taps and fill, 405 of them spares (37,228 in release 1.2) | signoff placement, runs/17-release-1.3 |
 | Latency, position to output beat | <= 14 cycles | 9 | bench run latency |
 | Sustained rate | >= 99% of one point per lane per cycle | 100% | bench run workload |
 | Rate with out_ready low 25% of cycles | 99% to 101% of three quarters | 100.063%, bit-exact | bench run stalls |
@@ -50,14 +54,18 @@ of commit 81c9aa5 with eco/eco1/rtl.patch applied.
 | Coverage (lines, branches) | >= 90% | 100%, 100% | signoff coverage |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivors are those of release 1.1, bounded-checked (runs/07) | signoff mutants, runs/07 |
 | Power on the workload run, TT | estimate | 49.4 mW, 39.2 mW of it in the SRAMs | signoff power |
-| Block's own power on the workload run, TT, `power_mw - macro_power_mw` | at most 11.25 mW since release 1.1 (goal) | 10.190 mW (10.178 mW in release 1.1) | signoff power, goals |
-| Hold buffers | at most 1,070 since release 1.1 | 974, none added by ECO 1 | final stage |
-| ECO 1: cells moved, cells added, nets rerouted | 0, at most 60, at most 400 (goals) | 0, 30, 131 | signoff frozen, goals |
-| ECO 1: ports, pins, pin order, outline, placement, clock tree of release 1.1 | kept | kept; 2 tie cells removed and 8 new sinks, both listed | signoff frozen |
-| Base databases before and after the ECO | the same | every stage's recorded digest holds after the ECO | make base-unchanged |
-| Timing models against the derated database | no arc optimistic, within 3 ps | 0.46 to 0.54 ps on the safe side, every arc, the 16 new ones included | eco1-check-views |
-| Timing models against release 1.1's | only the arcs of out_data[14] and out_data[62] new | 16 new arcs on those two ports, none missing, 72 moved by more than 1 ps, each with its cause in runs/16-release-1.2 | eco1-check-views |
-| Hand-off SDC against the sign-off, each mode and corner | within 1 ps | 0.000 ps apart in setup and hold, func and shift at SS and FF | eco1-check-views |
+| Block's own power on the workload run, TT, `power_mw - macro_power_mw` | at most 11.25 mW since release 1.1 (goal) | 10.154 mW (10.190 mW in release 1.2) | signoff power, goals |
+| Hold buffers | at most 1,070 since release 1.1 | 974, none added by ECO 1 or ECO 2 | final stage |
+| ECO 2: cells moved, cells added, nets rerouted | 0, at most 600, at most 800 (goals) | 0, 405, 128 | signoff frozen, goals |
+| ECO 2: ports, pins, pin order, outline, placement, clock tree of release 1.2 | kept | kept; 12 removed cells and 54 spare flip-flops, both listed | signoff frozen |
+| ECO 2: spare groups within reach | every standard cell within 25 um (Manhattan) of a group's centre | 27 groups; farthest cell 24.813 um | own check eco2-check-spare-reach |
+| ECO 2: spares tied and open | every spare input on its group's tie net, every output open, dont_touch | 405 spares in 27 groups | own check eco2-check-spare-ties |
+| ECO 2: unloaded logic | none but the spares and the cells that the sweep kept | 5 kept, 12 removed | own check eco2-check-unloaded |
+| ECO 1: cells moved, cells added, nets rerouted | 0, at most 60, at most 400 (goals) | 0, 30, 131 (release 1.2) | signoff frozen, goals, runs/16-release-1.2 |
+| Base's and ECO 1's databases before and after ECO 2 | the same | see Status | make base-unchanged eco1-unchanged |
+| Timing models against the derated database | no arc optimistic, within 3 ps | see runs/17-release-1.3 | eco2-check-views |
+| Abstract and timing models against release 1.2's | the same LEF; no arc new or missing | LEF byte for byte release 1.2's; see runs/17-release-1.3 for the arcs | eco2-check-views |
+| Hand-off SDC against the sign-off, each mode and corner | within 1 ps | see runs/17-release-1.3 | eco2-check-views |
 
 The planned size was about 46,000 placed cells. The first synthesis at
 LANES = 2, with the six SRAMs of the plan, gave 39,055 cells, and hold repair
@@ -258,6 +266,40 @@ On a clean clone of commit 5721dd1, with build/ linked to an empty folder:
 | `signoff run signoff/maggiore.toml --release` | `SIGNOFF PASS maggiore: 30 passed; not applicable: frozen, antenna, levels, faults` |
 | `signoff run signoff/maggiore_eco1.toml --release` | `SIGNOFF PASS maggiore_eco1: 31 passed; not applicable: antenna, levels, faults` |
 
+## Release 1.3
+
+Release 1.3 is release 1.2 with ECO 2, made on release 1.2's routed database
+as its own sign-off level `maggiore_eco2` (signoff/maggiore_eco2.toml, with
+the same locked limits as `maggiore`). The function, the RTL, the ports,
+pins, latency and rates are release 1.2's, and so is the LEF abstract. The top
+level takes the views of build/eco2/views and views/eco2 (doc/integration.rst,
+Release 1.3).
+
+- The frozen design and the base's and ECO 1's scripts are unchanged. ECO 2
+  starts from ECO 1's final database and runs in its own root, build/eco2,
+  with ECO 1's patched RTL, bench, cases and netlist.
+- The ECO stage (eco/eco2/eco.tcl) sweeps the logic cells that drive no load
+  or port. It removed 7 buffers of merged reset copies and 5 `core_clk` delay
+  buffers without a sink, and kept 5 delay buffers whose leaves hold less
+  than 13 ps at FF, as the 3 ps rule over the hold margin asks.
+- eco/eco2/spares.py plans 27 spare groups of 15 cells (two INVx1, a BUFx2,
+  two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2, two HB4xp67
+  delay cells, two SDFHx1 and a TIELOx1) so that every standard cell lies
+  within 25 um of a group's centre. Every input of a group sits on its
+  tie-low net, every output is open, and dont_touch is set once the tie and
+  supply connections are made. 10 groups sit side by side in one or two rows
+  of fill, as planned; 17 in the dense logic spread over 7 to 11 rows
+  (Specification, ECO 2).
+- Only the lightened nets and the tie nets are routed again. The whole block
+  is timed on an extraction of its own, and nothing needed repair. The frozen
+  final stage and the base's view rules then run on the ECO's database.
+- `[frozen]` keeps ports, pins, pin order, outline, placement and clock tree,
+  with the removed cells and `spare_*` listed: 405 cells added, 12 removed,
+  none moved, 128 nets rerouted.
+- The specification lists the groups (doc/spare_groups.rst) with the nearest
+  `core_clk` leaf that a spare flip-flop may join, and how a metal-only fix
+  uses them.
+
 ## Layout of the repository
 
 | Path | Contents |
@@ -269,7 +311,8 @@ On a clean clone of commit 5721dd1, with build/ linked to an empty folder:
 | tests/ | model checks, case generator and cases (tests/cases/eco1 for ECO 1), unit benches, proofs, gate-level benches |
 | flow/ | constraints by mode, the Yosys and OpenROAD stage scripts, the view rules |
 | eco/eco1/ | ECO 1: the RTL, model and bench patches, the cone difference, the ECO stage and its make rules |
-| views/ | committed abstract and functional timing models (late and early) of release 1.1, and of release 1.2 in views/eco1 |
+| eco/eco2/ | ECO 2: the ECO stage with the sweep, the spare planner, the timing round, the group report and table, and its make rules |
+| views/ | committed abstract and functional timing models (late and early) of release 1.1, of release 1.2 in views/eco1 and of release 1.3 in views/eco2 |
 | signoff/ | sign-off configuration, locked limits, pending list, own check scripts |
 | runs/ | run table and records |
 
@@ -290,10 +333,11 @@ The test command, which CI runs, is:
 It runs the model checks, the sign-off command's function checks (lock,
 design, bench, coverage, mutants), the flow through placement, the floorplan
 and scan check with its failure demonstration, and the early sign-off on the
-placed database. For the ECO level it runs the patched model's tests and the
-check that tests/cases/eco1 is what the patched generator writes, the same
-function checks on the patched RTL and bench, and the early sign-off on the
-patched RTL's netlist.
+placed database. For the ECO 1 level it runs the patched model's tests and
+the check that tests/cases/eco1 is what the patched generator writes, the
+same function checks on the patched RTL and bench, and the early sign-off on
+the patched RTL's netlist. For the ECO 2 level it runs the lock and design
+checks and the early sign-off on the same netlist.
 
 `make place` builds the placed database alone. `make final` goes on through
 the clock tree, global and detailed routing, the two hold repair rounds on
@@ -321,10 +365,24 @@ ECO 1 is built in its own root, build/eco1, from the base's final database.
 `make eco1-synth` runs the frozen synthesis script on the patched RTL,
 `make eco1-stage` runs the ECO stage and its two timing rounds, `make
 eco1-final` the frozen final stage in that root, and `make eco1-views` writes
-the ECO's views into build/eco1/views. `make eco1-own-checks` and `make
-eco1-check-views` run the project's checks on the ECO's files, and the second
-also compares every arc of the ECO's models with release 1.1's. `make
-signoff` builds both levels, signs off both side by side, runs both levels'
-own checks and view checks, and hashes the base's databases again after the
-ECO (`make base-unchanged`).
+the ECO's views into build/eco1/views. `make eco1-own-checks` and eco1-check-views` run the project's checks on the ECO's files, and the second
+also compares every arc of the ECO's models with release 1.1's.
+
+ECO 2 is built in its own root, build/eco2, from ECO 1's final database.
+`make eco2-stage` runs the ECO stage and its timing round, `make eco2-final`
+the frozen final stage in that root, and `make eco2-views` writes the ECO's
+views into build/eco2/views. `make eco2-group-table` writes the group report,
+the nets changed around each group and doc/spare_groups.rst, and `make
+doc/images/spares_eco2.png` draws the groups. `make eco2-own-checks` runs the
+base's own checks on ECO 2's files and the checks of the spares and of the
+sweep, and `make eco2-check-views` the view checks, the comparison of the
+abstract and of every arc with release 1.2's, and their failure
+demonstrations. CI also runs the ECO 2 level's lock and design checks (`make
+eco2-function`) and its early sign-off on ECO 1's patched netlist (`make
+eco2-early`).
+
+`make signoff` builds the three levels, then runs the three sign-offs and the
+three levels' own checks side by side, then the three levels' view checks,
+and hashes the base's and ECO 1's databases before and after (`make
+base-unchanged eco1-unchanged`).
 
