@@ -105,7 +105,11 @@ open. The spare flip-flops are therefore on no clock tree and no scan chain.
 The spares carry ``dont_touch`` in the block's database, which a later
 metal-only change of the block clears on the cells it uses. A top-level flow
 that reads the block's netlist must keep the spares and their tie nets as
-they are, and must not sweep them as logic without a load.
+they are, and must not sweep them as logic without a load. A timer that reads
+the netlist reports the 54 spare flip-flops' clock pins as unclocked
+register pins (``check_setup -no_clock``). They hold their clocks at 0 on
+purpose, and the project's check of the hand-off SDC passes over exactly
+those pins and no other.
 
 The PLL goes outside the block's rectangle, beside its north-east corner,
 where the keep-out lies. The abstract is one rectangle, obstructed on every

@@ -279,6 +279,16 @@ are for routed runs only. Area is standard-cell area without taps, in um2.
      - 37,228
      - 5,147
      - 16-release-1.2
+   * - ECO 2, sweep and 27 spare groups, development build
+     - GDS
+     - +47.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 37,621
+     - 5,198
+     - 17-release-1.3
 
 Records of checks that are not flow runs: 07-surviving-mutants (bounded
 proofs that mutants 3 and 102 change nothing that the lanes receive),

@@ -35,3 +35,21 @@ maggiore_eco1,setup_slack_ns,0.046898
 maggiore_eco1,synth_cells,36848
 maggiore_eco1,timed_endpoints,20234
 maggiore_eco1,wire_length_um,256860
+maggiore_eco2,bench_latency_cycles,9
+maggiore_eco2,bench_stalled_rate_pct,100.063
+maggiore_eco2,bench_sustained_rate_pct,100
+maggiore_eco2,block_power_mw,10.1538
+maggiore_eco2,cell_area_um2,5197.62
+maggiore_eco2,core_area_um2,26810.9
+maggiore_eco2,die_area_um2,28283.1
+maggiore_eco2,excepted_endpoints,468
+maggiore_eco2,exceptions,30
+maggiore_eco2,hold_slack_ns,0.010399
+maggiore_eco2,max_delays_ns,0.941
+maggiore_eco2,multicycles,11
+maggiore_eco2,period_ns,0.941
+maggiore_eco2,power_mw,49.3887
+maggiore_eco2,setup_slack_ns,0.047922
+maggiore_eco2,synth_cells,36848
+maggiore_eco2,timed_endpoints,20234
+maggiore_eco2,wire_length_um,257224

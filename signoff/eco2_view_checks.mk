@@ -10,11 +10,13 @@ ECO2_VIEW_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 ECO2_VIEW_FILES = VIEWS=$(ECO2_VIEWS) VIEW_CHECKS=$(ECO2_VIEW_CHECKS) SIGNOFF_REPORT=$(ECO2_REPORT)
 
 .PHONY: eco2-check-views eco2-check-views-lef eco2-check-views-against-release eco2-check-views-fails
+.PHONY: eco2-check-views-sdc-spare-fails
 
 eco2-check-views:
 	@failed=""; \
 	$(ECO2_VIEW_MAKE) check-views $(ECO2_VIEW_FILES) || failed=" check-views"; \
-	for check in eco2-check-views-lef eco2-check-views-against-release eco2-check-views-fails; do \
+	for check in eco2-check-views-lef eco2-check-views-against-release eco2-check-views-fails \
+	  eco2-check-views-sdc-spare-fails; do \
 	  $(ECO2_VIEW_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL eco2 view checks:$$failed"; exit 1; fi; \
@@ -126,3 +128,17 @@ eco2-check-views-fails:
 	@cp $(addprefix $(ECO2_RELEASE_VIEWS)/,$(ECO2_COMMITTED_MODELS)) $(ECO2_DAMAGED)/release_views/
 	@cp $(ECO2_DAMAGED_MODEL)_moved_arc.lib $(ECO2_DAMAGED)/release_views/$(DESIGN)_ss.lib
 	@$(call rejects,$(call eco2_release_build,$(ECO2_DAMAGED)/release_views,damaged_release_build),$(ECO2_DAMAGED)/release_build.log,^FAIL damaged_release_build: .* is not release 1.2's build,release_build)
+
+# HAND-OFF SDC AND THE SPARES
+# The timer finds the spare flip-flops' clock pins unclocked, and the SDC check passes over a pin only where it
+# sits on its own group's tie net. A copy of the netlist whose first spare flip-flop takes its clock from the
+# second group's tie net must fail on that pin.
+eco2-check-views-sdc-spare-fails:
+	@mkdir -p $(ECO2_VIEW_CHECKS)/damaged
+	@python3 signoff/scripts/spare_flop_damage.py --netlist $(ECO2_VIEWS)/$(DESIGN).v --pin CLK \
+	  --output $(ECO2_VIEW_CHECKS)/damaged/spare_clock.v > $(ECO2_VIEW_CHECKS)/damaged/spare_clock_damage.log 2>&1 || \
+	  { echo "FAIL sdc: no spare flip-flop to damage, see $(ECO2_VIEW_CHECKS)/damaged/spare_clock_damage.log"; exit 1; }
+	@read flop net < $(ECO2_VIEW_CHECKS)/damaged/spare_clock_damage.log; \
+	$(call rejects,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views-sdc-one \
+	  VIEWS=$(ECO2_VIEWS) VIEW_CHECKS=$(ECO2_VIEW_CHECKS) SIGNOFF_REPORT=$(ECO2_REPORT) \
+	  SDC_NETLIST=$(ECO2_VIEW_CHECKS)/damaged/spare_clock.v SDC_VIEW=func_ss SDC_LABEL=sdc_damaged_spare,$(ECO2_VIEW_CHECKS)/damaged/spare_clock.log,^FAIL sdc_damaged_spare: timer: There are 1 unclocked register/latch pins. First: $$flop/CLK,sdc)

@@ -88,8 +88,9 @@ check-views-fails:
 # HAND-OFF SDC
 # Each mode and corner timed from the hand-off SDC alone in plain OpenSTA, against the sign-off's worst slacks.
 SIGNOFF_REPORT ?= build/signoff/maggiore/report.json
+SDC_NETLIST ?= $(VIEWS)/$(DESIGN).v
 view_sdc = mkdir -p $(VIEW_CHECKS)/sdc && \
-  MODE=$(1) CORNER=$(2) NETLIST=$(VIEWS)/$(DESIGN).v SPEF=$(VIEWS)/$(DESIGN).spef SDC=$(3) TABLE=$(VIEW_CHECKS)/sdc/$(4).tsv \
+  MODE=$(1) CORNER=$(2) NETLIST=$(SDC_NETLIST) SPEF=$(VIEWS)/$(DESIGN).spef SDC=$(3) TABLE=$(VIEW_CHECKS)/sdc/$(4).tsv \
     sta -no_init -exit signoff/scripts/views_sdc.tcl > $(VIEW_CHECKS)/sdc/$(4).log 2>&1; \
   python3 signoff/scripts/views_sdc.py --report $(SIGNOFF_REPORT) --table $(VIEW_CHECKS)/sdc/$(4).tsv --mode $(1) \
     --corner $(2) --label $(4)
@@ -98,6 +99,11 @@ check-views-sdc:
 	@failed=0; \
 	$(foreach view,$(VIEW_MODES),$(call verdict,$(call view_sdc,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))),$(VIEWS)/$(view).sdc,sdc_$(view)),$(VIEW_CHECKS)/sdc_$(view).log,sdc_$(view)) || failed=1; ) \
 	exit $$failed
+
+# One mode and corner (SDC_VIEW) under its own label, for a failure demonstration on another netlist.
+.PHONY: check-views-sdc-one
+check-views-sdc-one:
+	@$(call view_sdc,$(word 1,$(subst _, ,$(SDC_VIEW))),$(word 2,$(subst _, ,$(SDC_VIEW))),$(VIEWS)/$(SDC_VIEW).sdc,$(SDC_LABEL))
 
 # A func SDC whose core_clk budgets count from another register than the reference, one that release 1.0.1's
 # tree clocked 16 ps ahead of the mean at FF. Which slack moves depends on where that register now sits.

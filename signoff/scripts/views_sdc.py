@@ -33,6 +33,9 @@ def main():
             rows = list(csv.DictReader(handle, delimiter="\t"))
         handoff = {row["check"]: (float(row["ps"]), row["endpoint"]) for row in rows if row["check"] in signoff}
         unchecked = [row["endpoint"] for row in rows if row["check"] == "unchecked"]
+        spares = [int(row["ps"]) for row in rows if row["check"] == "spares"]
+        if len(spares) != 1:
+            raise ValueError("no count of the spare flip-flops' clock pins")
         missing = [check for check in signoff if check not in handoff]
         if missing:
             raise ValueError(f"no {' or '.join(missing)} slack")
@@ -55,7 +58,8 @@ def main():
     if faults:
         print(f"FAIL {arguments.label}: {'; '.join(faults)}")
         return 1
-    print(f"PASS {arguments.label}: {', '.join(parts)}")
+    tied = f"; {spares[0]} spare flip-flop clock pins on their tie nets passed over" if spares[0] else ""
+    print(f"PASS {arguments.label}: {', '.join(parts)}{tied}")
     return 0
 
 

@@ -48,7 +48,45 @@ if {[llength $warnings]} { error "$::env(SDC):\n[join $warnings \n]" }
 sta::redirect_string_begin
 check_setup -verbose -no_clock -unconstrained_endpoints
 set unchecked [sta::redirect_string_end]
-set counts [regexp -all -inline -line {^Warning: There (?:is|are) (\d+) .*$} $unchecked]
+
+# The spare flip-flops hold their clock pins on their group's tie-low net, so the timer finds them unclocked.
+# A clock pin passes only where it is a spare's and its net is driven by its own group's tie cell.
+proc tied_spare_clock {name} {
+  if {![regexp {^spare_(\d+)_flop\d+/CLK$} $name -> group]} { return 0 }
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]]] {
+    if {[get_property $pin direction] eq "output"} {
+      return [expr {[get_full_name $pin] eq "spare_${group}_tie0/L"}]
+    }
+  }
+  return 0
+}
+
+set counts {}
+set spares 0
+set warning ""
+set pins {}
+set listed 0
+foreach line [concat [split $unchecked \n] [list "Warning: There are 0 end."]] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) (.*)$} $line -> count text]} {
+    if {$warning ne "" && $listed < [lindex $warning 0]} {
+      error "check_setup listed $listed of the [lindex $warning 0] pins of: [lindex $warning 1]"
+    }
+    if {$warning ne "" && [llength $pins]} {
+      lappend counts "Warning: There are [llength $pins] [lindex $warning 1] First: [lindex $pins 0]" [llength $pins]
+    }
+    set warning [list $count $text]
+    set pins {}
+    set listed 0
+  } elseif {[string trim $line] ne ""} {
+    set name [string trim $line]
+    incr listed
+    if {[string match *unclocked* [lindex $warning 1]] && [tied_spare_clock $name]} {
+      incr spares
+    } else {
+      lappend pins $name
+    }
+  }
+}
 
 # WORST SLACK
 set channel [open $table w]
@@ -64,5 +102,6 @@ foreach {side check} {max setup min hold} {
 foreach {line count} $counts {
   puts $channel [join [list unchecked $count [string trim [regsub {^Warning: } $line ""]]] \t]
 }
+puts $channel [join [list spares $spares "spare flip-flop clock pins on their group's tie net"] \t]
 close $channel
 puts [exec cat $table]
