@@ -229,10 +229,119 @@ hold +10.4 ps at FF over the whole block, with no endpoint under the margins.
 Hold at SS fell by 4.2 ps on the same path as in ECO 1, from
 ``position.step[0]`` to ``position.group_step[1]``. Its launch clock runs
 through ``clkbuf_leaf_7_core_clk``, whose net lost ``delaybuf_11_core_clk``
-and now drives only the clock gate ``position.start_position_gate``, so the
-launch arrives earlier. At FF, where the project's margin applies, the sweep
-had measured +14.1 ps on every path from and to the registers below that
-net, and the whole block holds +10.4 ps after the ECO. Hold at SS has no
-margin of its own beyond zero.
+and now drives only the clock gate ``position.start_position_gate``. The
+sign-off's path report shows the net's load falling from 15.4 to 11.4 fF, the
+buffer 0.8 ps faster and the gate's GCLK 3.3 ps faster, because its clock
+input's slew fell from 24.9 to 20.7 ps. We then timed the 106 registers below
+that net on both final databases (a probe in OpenROAD with the final
+extraction, both modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths from or to the registers below ``clknet_leaf_7_core_clk``
+     - ECO 1
+     - ECO 2
+   * - Worst hold at FF
+     - +14.09 ps
+     - +10.87 ps
+   * - ``position.step[0]`` to ``position.group_step[1]``, hold at FF
+     - +17.17 ps
+     - +13.96 ps
+   * - Worst setup at SS
+     - +105.66 ps
+     - +111.06 ps
+
+So the removal moved these paths by 3.2 ps at FF, a little more than the 3 ps
+that the sweep keeps over the margin. They still hold the 10 ps margin, by
+0.87 ps. A tree buffer's load on a leaf that feeds a clock gate moves the
+gate's output by more than the load alone would suggest, and the 3 ps rule
+does not cover that with room to spare. This is listed under Open items.
+
 The block's own power fell by 0.036 mW. The share of the removed cells and
 that of the spares' leakage were not split.
+
+Arcs against release 1.2
+------------------------
+
+``make eco2-check-views`` compares every arc of ECO 2's eight models with
+release 1.2's: 3,232 arcs, none new and none missing, and 16 moved by more
+than 1 ps (table in build/eco2/view_checks/against_release.tsv). The LEF is
+byte for byte release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Largest move
+     - Cause
+   * - ``core_rst_n`` hold, late and early SS models of both modes
+     - -1.02 ps
+     - Its register ``core_reset_entry`` sits on the free registers' tree,
+       whose root chain (``delaynet_19`` to ``delaynet_25`` and the nets
+       after ``clkbuf_regs_0_core_clk``) the detailed router moved around
+       the spares. ``clkbuf_0_core_clk_regs`` switches 0.95 ps sooner, so
+       the register's clock arrives 0.98 ps earlier at SS (path reports of
+       both final databases).
+   * - ``out_data[2]`` clock to output, SS models of both modes
+     - +1.15 ps
+     - The net from ``_50136_`` to the port buffer ``output3447`` was
+       routed again (1.66 to 1.77 fF), which adds 0.64 and 0.35 ps in the two
+       cells, and the register's clock arrives 0.16 ps later.
+   * - ``scan_en`` setup against ``core_clk`` and ``ring_clk``, shift models
+       at SS and FF
+     - +2.8 to +3.3 ps
+     - Not traced to a net. The worst path from ``scan_en`` at SS has the
+       same data delay to 0.01 ps in both databases, so the move lies in the
+       clock arrival of the registers that the arc takes. The ``ring_clk``
+       delay nets ``delaynet_0`` to ``delaynet_2`` are among the nets that
+       the router moved.
+
+Of the 126 nets whose wires changed, 46 are clock nets (``USE CLOCK`` in the
+final DEF), the tree's root and delay nets among them. Which spare or tie net
+made the router move each one was not traced. The ``[frozen]`` check's
+``clock_tree`` item compares cells and their connections, not wires, and
+passed.
+
+Scan chains
+-----------
+
+The chains are release 1.2's: 542, 542, 542, 543, 542, 544, 543 and 548
+flip-flops on ``core_clk`` and 230 on ``ring_clk``, 4,576 in all. The scan
+shift check passed on ECO 2's final netlist and passed over the 54 spare
+flip-flops, each with its clock, data, scan-in and scan-enable on its group's
+tie net.
+
+What failed on the way
+----------------------
+
+- The first planner asked each group for one run of fill in one row, or two
+  in abutting rows, with no M1 or M2 signal wire anywhere over the group.
+  On ECO 1's final DEF that left 9,353 standard cells farther than 25 um
+  from any possible group; with wires allowed over the group and only the
+  run length asked, 7,891 were still out of reach. The densest bins of the
+  south band hold about 490 cells per 100 um2, and their longest runs of
+  fill are 2 to 4 um in one row. The planner now spreads a group there
+  (Specification, ECO 2). Its first form also took 6 minutes, and the
+  present one 8 seconds.
+- The sweep's first run stopped at its first clock net: the database escapes
+  the brackets of instance names, and the timer took the escaped name as
+  another instance (STA-0349). Names are passed to the timer plain.
+- ``make eco2-views`` started beside ``make eco2-group-table`` and the
+  sign-off run stopped at once: two make processes wrote ECO 1's
+  ``root.inputs`` at the same time. It was started again alone. ``make
+  signoff`` builds the levels in one make process before it starts anything
+  side by side.
+- ``make eco2-check-views`` first failed the hand-off SDC check in all four
+  modes and corners: "There are 54 unclocked register/latch pins". The
+  slacks equalled the sign-off's to 0.000 ps. The check now passes over a
+  clock pin only where it is a spare flip-flop's on its own group's tie net,
+  and a netlist with one spare's clock on another group's tie net fails it.
+- The base's damage scripts of the own checks stop on a ``dont_touch`` cell
+  (ODB-0368), so ECO 2's own checks make their damaged copies from a copy of
+  the final database without ``dont_touch``.
+- The first whole sign-off run failed ``rebuilt`` (views/eco2 not yet
+  committed) and ``record`` (no row for the level). The views were
+  committed, and a run with ``--record`` wrote the level's rows into
+  runs/signoff.csv; it gave ``SIGNOFF PASS maggiore_eco2: 30 passed; not
+  applicable: antenna, levels, faults, record``.

@@ -63,9 +63,9 @@ eco/eco1/rtl.patch applied; ECO 2 changes no RTL.
 | ECO 2: unloaded logic | none but the spares and the cells that the sweep kept | 5 kept, 12 removed | own check eco2-check-unloaded |
 | ECO 1: cells moved, cells added, nets rerouted | 0, at most 60, at most 400 (goals) | 0, 30, 131 (release 1.2) | signoff frozen, goals, runs/16-release-1.2 |
 | Base's and ECO 1's databases before and after ECO 2 | the same | see Status | make base-unchanged eco1-unchanged |
-| Timing models against the derated database | no arc optimistic, within 3 ps | see runs/17-release-1.3 | eco2-check-views |
-| Abstract and timing models against release 1.2's | the same LEF; no arc new or missing | LEF byte for byte release 1.2's; see runs/17-release-1.3 for the arcs | eco2-check-views |
-| Hand-off SDC against the sign-off, each mode and corner | within 1 ps | see runs/17-release-1.3 | eco2-check-views |
+| Timing models against the derated database | no arc optimistic, within 3 ps | 0.46 to 0.55 ps on the safe side, every arc | eco2-check-views |
+| Abstract and timing models against release 1.2's | the same LEF; no arc new or missing | LEF byte for byte release 1.2's; 3,232 arcs, none new or missing, 16 moved by more than 1 ps (up to 3.3 ps, scan_en setup in shift), listed in runs/17-release-1.3 | eco2-check-views |
+| Hand-off SDC against the sign-off, each mode and corner | within 1 ps | 0.000 ps apart in setup and hold, func and shift at SS and FF; the 54 spare clock pins, unclocked by design, passed over | eco2-check-views |
 
 The planned size was about 46,000 placed cells. The first synthesis at
 LANES = 2, with the six SRAMs of the plan, gave 39,055 cells, and hold repair
@@ -144,7 +144,28 @@ Known limits, each written down where it applies:
 - Synthesis merged the copies of each reset that the RTL asks to keep apart
   (seven on `core_clk`, two on `ring_clk`) into one flip-flop, leaving
   buffers with no load on the dropped copies. Release 1.0 had the same netlist
-  in this respect; it was found by the power split.
+  in this respect; it was found by the power split. ECO 2 removed the seven
+  buffers that the sweep found on them (runs/17-release-1.3).
+- 17 of ECO 2's 27 spare groups lie in the dense logic, where no run of fill
+  is long enough for the plan's one or two abutting rows, so their cells
+  spread over 7 to 11 rows, and the detailed router moved 269 wires that lay
+  over their pins. A metal-only fix with such a group needs longer wires
+  between its cells (Specification, ECO 2).
+- The sweep kept 5 `core_clk` delay buffers without a sink, because the
+  registers below their leaves hold 10.4 to 12.1 ps at FF, under the 13 ps
+  that the rule asks. Removing `delaybuf_11_core_clk` from a leaf that feeds
+  a clock gate moved the paths below it by 3.2 ps at FF, a little more than
+  the rule's 3 ps; they hold +10.87 ps (runs/17-release-1.3).
+- The detailed router of ECO 2 moved the wires of 46 clock nets. Timing was
+  checked over the whole block, but which spare made it move each net was not
+  traced, nor the cause of the 2.8 to 3.3 ps moves of the `scan_en` setup
+  arcs in the shift models.
+- The nearest `core_clk` leaf that a spare flip-flop may join lies 19.7 to
+  49.1 um from three groups in the SRAM channels (doc/spare_groups.rst).
+- The farthest standard cell lies 24.813 um from a group's centre, against
+  the limit of 25 um.
+- The view checks compare arcs, not pin capacitances, so a lighter port net
+  would show only through its arcs.
 - The power split shares a logic cell equally among the units of its fan-out
   cone, and names a unit for about 900 flip-flops from a fixed list.
 
