@@ -345,3 +345,92 @@ What failed on the way
   committed, and a run with ``--record`` wrote the level's rows into
   runs/signoff.csv; it gave ``SIGNOFF PASS maggiore_eco2: 30 passed; not
   applicable: antenna, levels, faults, record``.
+
+The release build
+-----------------
+
+A clean clone of commit 6b6561e, whose build folder started empty and with
+the lock folder beside it, rebuilt release 1.1 with ``make final views
+digests`` and release 1.2 with ``make eco1-final eco1-views``. Every base
+stage gave the DEF, guide and file digests of release 1.2's build
+(runs/16-release-1.2), the global-route database included this time, with
+the final database at md5 8f42fce4661d9a2e78d4764ab42d05b9, and every ECO 1
+stage gave its recorded digests (final database dcbd8603a1eb2f49b736eaf3c16e3eb5).
+When ECO 1's final database was written, the clone was moved to commit
+411314e, which changes no input of a base or ECO 1 stage, and ``make
+eco2-final eco2-views`` ran there. The ECO 2 stage met the same 266, 158,
+150, 10 and 0 routing violations as the development build, wrote the same
+sweep report and group plan, and its routed and final databases have the
+development build's digest (1b465ee17f861572fa26dfc2846b0063, DEF
+78e347997f37f3ac839272c227241765). Its five committed views came out byte
+for byte the same, so every ECO 2 figure above holds for the release build.
+
+The release runs of the base and ECO 1 ran while ECO 2 was being built, and
+``make signoff`` and ECO 2's release run ran side by side once it was built,
+all on the same databases.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff lock``
+     - ``LOCK PASS``
+   * - ``signoff run signoff/maggiore.toml --release``
+     - ``SIGNOFF PASS maggiore: 30 passed; not applicable: frozen, antenna,
+       levels, faults``
+   * - ``signoff run signoff/maggiore_eco1.toml --release``
+     - ``SIGNOFF PASS maggiore_eco1: 31 passed; not applicable: antenna,
+       levels, faults``
+   * - ``signoff run signoff/maggiore_eco2.toml --release``
+     - ``SIGNOFF PASS maggiore_eco2: 31 passed; not applicable: antenna,
+       levels, faults``
+   * - ``make signoff``, sign-off runs
+     - ``SIGNOFF PASS maggiore: 30 passed; not applicable: frozen, antenna,
+       levels, faults``, ``SIGNOFF PASS maggiore_eco1: 31 passed; not
+       applicable: antenna, levels, faults`` and ``SIGNOFF PASS
+       maggiore_eco2: 31 passed; not applicable: antenna, levels, faults``
+   * - ``make signoff``, own checks
+     - ``PASS own checks`` on the base and ECO 1, ``PASS eco2 own checks``
+       (the base's checks on ECO 2's files, ``PASS scan final: 9 chains,
+       4576 flip-flops ... 54 spare flip-flops on their tie nets``, spare
+       ties, spare reach and unloaded cells, each rejecting its damaged copy)
+   * - ``make signoff``, digests
+     - ``PASS base unchanged: 18 files of 12 stages hold the digests recorded
+       when their stages ran`` and ``PASS ECO 1 unchanged: 11 files of 5
+       stages hold the digests recorded when their stages ran``, before the
+       three levels' checks and again after them
+   * - ``make signoff``, view checks
+     - ``PASS view checks`` on the three levels' views, ``PASS eco1 view
+       checks`` and ``PASS eco2 view checks``, whose comparison read
+       ``PASS against_release: 8 models, 3232 arcs as in release 1.2 and no
+       new arc, 16 moved by more than 1 ps``; ``PASS cones finds the damaged
+       register``
+
+Open items and weaknesses
+-------------------------
+
+- 17 of the 27 groups are spread over 7 to 11 rows in the dense logic,
+  against the plan's one or two abutting runs of fill, and 269 wires lay over
+  their pins until the router moved them.
+- The sweep kept 5 delay buffers without a sink, because the registers below
+  their leaves hold less than 13 ps at FF.
+- Removing ``delaybuf_11_core_clk`` moved the paths below its leaf by 3.2 ps
+  at FF, a little more than the 3 ps that the sweep keeps over the margin;
+  they hold +10.87 ps. The rule does not foresee the clock gate's slew
+  sensitivity.
+- The router moved the wires of 46 clock nets, which spare moved each was not
+  traced, and the cause of the ``scan_en`` setup moves of 2.8 to 3.3 ps in
+  the shift models was not traced to a net.
+- The nearest qualifying ``core_clk`` leaf lies 19.7 to 49.1 um from groups
+  25, 23 and 26.
+- The farthest standard cell lies 24.813 um from a group's centre, 0.187 um
+  inside the limit.
+- The view checks compare arcs, not pin capacitances.
+- The early sign-off of the ECO 2 level stands open on the command's fault in
+  signoff/pending, as that of ECO 1 does.
+- The bounded checks of the two surviving mutants were not run again; the
+  RTL is ECO 1's.

@@ -27,8 +27,9 @@ and doc/images/placed.png the placed design.
 ## Targets
 
 Every figure is measured on the ECO 2 level, `maggiore_eco2`, by its whole
-sign-off run on the development build of ECO 2 (runs/17-release-1.3), unless its
-source says otherwise. The frozen RTL is that of commit 81c9aa5 with
+sign-off run on the development build of ECO 2, whose stage digests the
+release build repeated (runs/17-release-1.3), unless its source says
+otherwise. The frozen RTL is that of commit 81c9aa5 with
 eco/eco1/rtl.patch applied; ECO 2 changes no RTL.
 
 | Target | Limit | Measured | Source |
@@ -62,7 +63,7 @@ eco/eco1/rtl.patch applied; ECO 2 changes no RTL.
 | ECO 2: spares tied and open | every spare input on its group's tie net, every output open, dont_touch | 405 spares in 27 groups | own check eco2-check-spare-ties |
 | ECO 2: unloaded logic | none but the spares and the cells that the sweep kept | 5 kept, 12 removed | own check eco2-check-unloaded |
 | ECO 1: cells moved, cells added, nets rerouted | 0, at most 60, at most 400 (goals) | 0, 30, 131 (release 1.2) | signoff frozen, goals, runs/16-release-1.2 |
-| Base's and ECO 1's databases before and after ECO 2 | the same | see Status | make base-unchanged eco1-unchanged |
+| Base's and ECO 1's databases before and after ECO 2 | the same | every stage's recorded digest holds before and after ECO 2 | make base-unchanged eco1-unchanged |
 | Timing models against the derated database | no arc optimistic, within 3 ps | 0.46 to 0.55 ps on the safe side, every arc | eco2-check-views |
 | Abstract and timing models against release 1.2's | the same LEF; no arc new or missing | LEF byte for byte release 1.2's; 3,232 arcs, none new or missing, 16 moved by more than 1 ps (up to 3.3 ps, scan_en setup in shift), listed in runs/17-release-1.3 | eco2-check-views |
 | Hand-off SDC against the sign-off, each mode and corner | within 1 ps | 0.000 ps apart in setup and hold, func and shift at SS and FF; the 54 spare clock pins, unclocked by design, passed over | eco2-check-views |
@@ -75,29 +76,27 @@ reach a count.
 
 ## Status
 
-The block is signed off at release 1.2, release 1.1 with ECO 1. On commit
-5721dd1, in a clean clone whose build folder started empty, `make signoff`
-rebuilt release 1.1 and the ECO and gave SIGNOFF PASS for `maggiore` and for
-`maggiore_eco1`, and the project's own checks and view checks passed on both
-final databases (runs/16-release-1.2). The base was built there from commit
-82deb7e, and the clone was moved to 5721dd1, which changes no input of a base
-stage, while the base's views were being written. Every base stage gave
-release 1.1's digests, and the base's databases still held them after the
-ECO had run beside them. `signoff run ... --release` passed on both
-configurations on the same databases. No copy of the lock folder stood beside
-that clone during `make signoff`, so its two runs list the lock check as not
-applicable; `signoff lock` and both release runs, made with it in place,
-passed it.
+The block is signed off at release 1.3, release 1.2 with ECO 2. In a clean
+clone whose build folder started empty and with the lock folder beside it,
+the base and ECO 1 were built from commit 6b6561e, the clone was moved to
+commit 411314e, which changes no input of a base or ECO 1 stage, and ECO 2 was
+built there. Every base and ECO 1 stage gave release 1.2's digests, and ECO
+2's stages gave those of its development build. `make signoff` then gave
+SIGNOFF PASS for `maggiore`, `maggiore_eco1` and `maggiore_eco2`, the
+project's own checks and view checks passed on all three final databases,
+and the base's and ECO 1's databases held their digests before and after
+(runs/17-release-1.3). `signoff run ... --release` passed on all three
+configurations on the same databases.
 The RTL is frozen at commit 81c9aa5, with the outline of the table above; ECO
-1 changes it only through eco/eco1/rtl.patch.
+1 changes it only through eco/eco1/rtl.patch, and ECO 2 not at all.
 
-One row stands in signoff/pending. The early sign-off of the ECO level, which
-CI runs on the patched RTL's netlist, fails its exceptions check because the
-four scan-port multicycles of the constraints match no path on a netlist
-whose chains are not stitched. `signoff help early` says that the early run
-leaves that out for unstitched chains, so the row's reason starts with
-'tool:'. The whole run on the routed database judges the same exceptions, and
-they pass there.
+Two rows stand in signoff/pending, one for each ECO level. The early
+sign-off of an ECO level, which CI runs on ECO 1's patched RTL's netlist,
+fails its exceptions check because the four scan-port multicycles of the
+constraints match no path on a netlist whose chains are not stitched. `signoff
+help early` says that the early run leaves that out for unstitched chains, so
+the rows' reasons start with 'tool:'. The whole runs on the routed databases
+judge the same exceptions, and they pass there.
 
 Known limits, each written down where it applies:
 
@@ -320,6 +319,18 @@ Release 1.3).
 - The specification lists the groups (doc/spare_groups.rst) with the nearest
   `core_clk` leaf that a spare flip-flop may join, and how a metal-only fix
   uses them.
+
+In a clean clone with build/ linked to an empty folder and the lock folder
+beside it (base and ECO 1 built at commit 6b6561e, ECO 2 and the sign-off at
+commit 411314e, which changes no input of a base or ECO 1 stage):
+
+| Run | Verdict |
+| --- | --- |
+| `make signoff` | `SIGNOFF PASS maggiore: 30 passed; not applicable: frozen, antenna, levels, faults`, `SIGNOFF PASS maggiore_eco1: 31 passed; not applicable: antenna, levels, faults` and `SIGNOFF PASS maggiore_eco2: 31 passed; not applicable: antenna, levels, faults`; `PASS own checks` on the base and ECO 1 and `PASS eco2 own checks`; `PASS view checks` on all three levels, `PASS eco1 view checks` and `PASS eco2 view checks`; `PASS base unchanged` and `PASS ECO 1 unchanged` before and after ECO 2's checks |
+| `signoff lock` | `LOCK PASS` |
+| `signoff run signoff/maggiore.toml --release` | `SIGNOFF PASS maggiore: 30 passed; not applicable: frozen, antenna, levels, faults` |
+| `signoff run signoff/maggiore_eco1.toml --release` | `SIGNOFF PASS maggiore_eco1: 31 passed; not applicable: antenna, levels, faults` |
+| `signoff run signoff/maggiore_eco2.toml --release` | `SIGNOFF PASS maggiore_eco2: 31 passed; not applicable: antenna, levels, faults` |
 
 ## Layout of the repository
 
