@@ -95,7 +95,7 @@ function:
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in model-test function place check_floorplan check_floorplan_fails early \
-	  eco1-model-test eco1-function eco1-early eco2-function eco2-early; do \
+	  eco1-model-test eco1-function eco1-early eco2-function eco2-early eco3-function eco3-early; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
@@ -105,15 +105,15 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-# The whole run of the sign-off command on the three levels' final layouts, the project's own scripts on
+# The whole run of the sign-off command on the four levels' final layouts, the project's own scripts on
 # each final netlist, and the checks of each level's views, which read the sign-off's report. The runs of
-# the levels go side by side, each with its log under build/signoff. The base's and ECO 1's databases are
-# hashed again once ECO 2 has run beside them.
+# the levels go side by side, each with its log under build/signoff. The base's, ECO 1's and ECO 2's
+# databases are hashed again once ECO 3 has run beside them.
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_LOGS := build/signoff/logs
-SIGNOFF_LEVELS := maggiore maggiore_eco1 maggiore_eco2
-OWN_CHECK_RULES := base-own-checks eco1-own-checks eco2-own-checks
-VIEW_CHECK_RULES := check-views eco1-check-views eco2-check-views
+SIGNOFF_LEVELS := maggiore maggiore_eco1 maggiore_eco2 maggiore_eco3
+OWN_CHECK_RULES := base-own-checks eco1-own-checks eco2-own-checks eco3-own-checks
+VIEW_CHECK_RULES := check-views eco1-check-views eco2-check-views eco3-check-views
 
 # $(call side_by_side,rules): runs make rules at once, each with its log and exit status under build/signoff/logs.
 side_by_side = for rule in $(1); do \
@@ -123,14 +123,14 @@ side_by_side = for rule in $(1); do \
 	  cat $(SIGNOFF_LOGS)/$$rule.log; [ "$$(cat $(SIGNOFF_LOGS)/$$rule.status)" = 0 ] || status=1; \
 	done
 
-.PHONY: signoff signoff-level-% base-unchanged base-unchanged-fails eco1-unchanged
-signoff: final views digests eco1-final eco1-views eco2-final eco2-views
+.PHONY: signoff signoff-level-% base-unchanged base-unchanged-fails eco1-unchanged eco2-unchanged
+signoff: final views digests eco1-final eco1-views eco2-final eco2-views eco3-final eco3-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory base-unchanged eco1-unchanged base-unchanged-fails eco1-cones-fails || status=1; \
+	$(MAKE) --no-print-directory base-unchanged eco1-unchanged eco2-unchanged base-unchanged-fails eco1-cones-fails || status=1; \
 	$(call side_by_side,$(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(OWN_CHECK_RULES)); \
 	$(call side_by_side,$(VIEW_CHECK_RULES)); \
-	$(MAKE) --no-print-directory base-unchanged eco1-unchanged || status=1; \
+	$(MAKE) --no-print-directory base-unchanged eco1-unchanged eco2-unchanged || status=1; \
 	exit $$status
 
 signoff-level-%:
@@ -146,6 +146,10 @@ base-unchanged:
 eco1-unchanged:
 	@python3 signoff/scripts/base_unchanged.py --flow $(ECO1_FLOW) --reports $(ECO1_FLOW)/reports \
 	  --stages synth eco_route eco_timing_1 eco_timing_2 final --label "ECO 1"
+
+eco2-unchanged:
+	@python3 signoff/scripts/base_unchanged.py --flow $(ECO2_FLOW) --reports $(ECO2_FLOW)/reports \
+	  --stages eco_route final --label "ECO 2"
 
 # A copy of the digest reports in which the placed database's recorded digest is one digit off.
 base-unchanged-fails:
@@ -166,6 +170,8 @@ include signoff/eco1_checks.mk
 include eco/eco2/eco2.mk
 include signoff/eco2_own_checks.mk
 include signoff/eco2_view_checks.mk
+include eco/eco3/eco3.mk
+include eco/eco3/spare_table.mk
 
 # PICTURES
 # The placed layout picture of the README; a committed file, rebuilt by this rule.
@@ -181,6 +187,9 @@ doc/images/routed_eco1.png: $(ECO1_FLOW)/final.odb
 
 doc/images/routed_eco2.png: $(ECO2_FLOW)/final.odb
 	cp $(ECO2_FLOW)/reports/final/layout.png $@
+
+doc/images/routed_eco3.png: $(ECO3_FLOW)/final.odb
+	cp $(ECO3_FLOW)/reports/final/layout.png $@
 
 # The spare groups of ECO 2 with the 25 um reach of each group's centre, drawn from the final DEF.
 doc/images/spares_eco2.png: $(ECO2_FLOW)/final.odb eco/eco2/spare_picture.py eco/eco2/spares.py
