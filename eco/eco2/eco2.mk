@@ -89,6 +89,5 @@ $(ECO2_NETS): $(ECO2_GROUPS) eco/eco2/changed_nets.py
 	python3 eco/eco2/changed_nets.py --start $(ECO1_FLOW)/final.def --final $(ECO2_FLOW)/final.def \
 	  --groups $(ECO2_GROUPS) --sweep $(ECO2_FLOW)/reports/eco/sweep.txt --report $@
 
-eco2-group-table: $(ECO2_NETS) eco/eco2/group_table.py
-	python3 eco/eco2/group_table.py --groups $(ECO2_GROUPS) --nets $(ECO2_NETS) \
-	  --plan $(ECO2_FLOW)/reports/eco/spares_plan.txt --output doc/spare_groups.rst
+# The table also gives the leaves that ECO 3's rules allow, so it is written by ECO 3's spare-group-table.
+eco2-group-table: spare-group-table
