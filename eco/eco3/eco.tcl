@@ -160,6 +160,8 @@ foreach inst $used {
 puts $channel "$gate_name/$pin_name moved from [$job_running_net getName] to core_busy"
 close $channel
 
+write_chain_report $::env(CHAIN_REPORT)
+
 # The spares keep dont_touch, the used ones included, so that later stages leave them where they are.
 foreach inst $used {
   $inst setDoNotTouch 1

@@ -70,7 +70,8 @@ $(ECO3_FLOW)/clock_eco.odb: $(ECO3_FLOW)/eco.inputs | $(ECO2_FLOW)/final.odb
 	$(call eco3_logged,START_DB=$(ECO3_START).odb START_SPEF=$(ECO3_START)_ff.spef ECO_REPORTS=$(ECO3_REPORTS) \
 	  THREADS=$(THREADS) openroad -no_init -exit eco/eco3/trial.tcl,trial)
 	$(call eco3_logged,START_DB=$(ECO3_START).odb ECO_REPORTS=$(ECO3_REPORTS) PATCHED_DB=$(ECO3_FLOW)/eco_patched.odb \
-	  PATCHED_DEF=$(ECO3_FLOW)/eco_patched.def THREADS=$(THREADS) openroad -no_init -exit eco/eco3/eco.tcl,eco)
+	  PATCHED_DEF=$(ECO3_FLOW)/eco_patched.def CHAIN_REPORT=$(ECO3_FLOW)/reports/scan_chains.txt THREADS=$(THREADS) \
+	  openroad -no_init -exit eco/eco3/eco.tcl,eco)
 	$(call eco3_logged,PATCHED_DEF=$(ECO3_FLOW)/eco_patched.def CHANGED_NETS=$(ECO3_REPORTS)/changed_nets.txt \
 	  ECO_REPORTS=$(ECO3_REPORTS) ROUTED_DEF=$(ECO3_FLOW)/eco_scratch.def THREADS=$(ROUTE_THREADS) \
 	  openroad -python -no_init -exit eco/eco3/route.py,route)
