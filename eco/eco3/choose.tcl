@@ -12,33 +12,22 @@ set dir $::env(ECO_REPORTS)
 file mkdir $dir
 
 # SOURCES
-# The register takes job_running, out_valid and the core reset from the flip-flops that hold them. Their QN
-# pins give the inverted values, which the two NAND2 of the new next state take as they are.
+# The register's next state is ~reset & (job_running | out_valid), one OAI22 of the true values. job_running
+# is taken where the busy synchronizer's data gate takes it now, from the inverter of the register's QN. The
+# queue's out_valid is taken on the output port's net, whose buffer drives the long wire: the register's
+# own QN and its scan stitch's delay cell drive too weakly for it. The core reset comes low from the QN of
+# the synchronizer's reset copy.
 set job_running [register_named job_running]
 set out_valid [register_named out_valid]
 set reset [register_named job_sync.core_rst]
 set first_stage [register_named job_sync.busy_sync.first_stage]
 set job_idle_net [[pin_of $job_running QN] getNet]
 set reset_low_net [[pin_of $reset QN] getNet]
+set valid_net [[$block findBTerm out_valid] getNet]
+set valid_tap [[$valid_net getFirstOutput] getInst]
 
-# The out_valid flip-flop's QN also feeds the output port through an inverter and a buffer. Where its scan
-# stitch has a delay cell, the new wire is taken from that cell's output, so that the port's path does not
-# carry the wire's load.
-set valid_idle_net [[pin_of $out_valid QN] getNet]
-set valid_tap $out_valid
-foreach iterm [$valid_idle_net getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} continue
-  set output [[pin_of $inst Y] getNet]
-  set loads [lmap load [$output getITerms] { expr {[$load isInputSignal] ? [[$load getMTerm] getName] : [continue]} }]
-  if {$loads eq "SI"} {
-    set valid_idle_net $output
-    set valid_tap $inst
-  }
-}
-
-# The first stage's data gate takes job_running from an inverter of the flip-flop's QN. That input moves to
-# the new register.
+# The first stage's data gate takes job_running from an inverter of the register's QN. That input moves to
+# the new register, and the inverter's output feeds the OAI22.
 set data_gate [[[[pin_of $first_stage D] getNet] getFirstOutput] getInst]
 set busy_input ""
 foreach iterm [$data_gate getITerms] {
@@ -51,10 +40,12 @@ foreach iterm [$data_gate getITerms] {
   }
 }
 if {$busy_input eq ""} { error "no input of [$data_gate getName] carries job_running" }
+set job_running_net [$busy_input getNet]
+set job_running_tap [[$job_running_net getFirstOutput] getInst]
 
 set channel [open $dir/sources.txt w]
-puts $channel "job_running [$job_running getName] QN [$job_idle_net getName]"
-puts $channel "out_valid [$out_valid getName] tap [$valid_tap getName] [$valid_idle_net getName]"
+puts $channel "job_running [$job_running getName] tap [$job_running_tap getName] [$job_running_net getName]"
+puts $channel "out_valid [$out_valid getName] tap [$valid_tap getName] [$valid_net getName]"
 puts $channel "reset [$reset getName] QN [$reset_low_net getName]"
 puts $channel "first_stage [$first_stage getName] gate [$data_gate getName] pin [[$busy_input getMTerm] getName] [[$busy_input getNet] getName]"
 close $channel
@@ -78,7 +69,7 @@ foreach leaf [core_clk_leaves] {
 set candidates {}
 dict for {group cells} [spare_groups] {
   set flop [$block findInst spare_${group}_flop0]
-  set places [list $job_running $valid_tap $reset $data_gate]
+  set places [list $job_running_tap $valid_tap $reset $data_gate]
   set sources [lmap place $places { distance_um $flop $place }]
   set leaves {}
   foreach entry $qualifying {

@@ -24,23 +24,22 @@ close $channel
 foreach key {job_running out_valid reset first_stage} {
   if {![dict exists $sources $key]} { error "no $key in $dir/sources.txt" }
 }
-set job_idle [$block findNet [lindex [dict get $sources job_running] 3]]
-set valid_idle [$block findNet [lindex [dict get $sources out_valid] 4]]
+set job_running_net [$block findNet [lindex [dict get $sources job_running] 4]]
+set valid_net [$block findNet [lindex [dict get $sources out_valid] 4]]
 set reset_low [$block findNet [lindex [dict get $sources reset] 3]]
 lassign [dict get $sources first_stage] -> first_stage_name -> gate_name -> pin_name job_running_net_name
 set busy_input [pin_of [$block findInst $gate_name] $pin_name]
 set leaf [$block findNet $leaf_name]
-foreach net [list $job_idle $valid_idle $reset_low $leaf] {
+foreach net [list $job_running_net $valid_net $reset_low $leaf] {
   if {$net eq "NULL"} { error "a net of the choice is missing from [$::env(START_DB)]" }
 }
 
 # SPARES
 # The used cells leave the group's tie net, and dont_touch comes off them so that their pins can be joined.
 set flop [$block findInst $flop_name]
-set job_or_queue_gate [$block findInst spare_${group}_nand0]
-set next_gate [$block findInst spare_${group}_nand1]
+set next_gate [$block findInst spare_${group}_oai0]
 set tie [[pin_of $flop CLK] getNet]
-set used [list $flop $job_or_queue_gate $next_gate]
+set used [list $flop $next_gate]
 foreach inst $used {
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
@@ -68,23 +67,19 @@ set enable_net [[pin_of $successor SE] getNet]
 
 # NEW NETS
 # The flip-flop stores the inverted next state, so its QN gives core_busy:
-#   job_or_output_queue = NAND(~job_running, ~out_valid)
-#   core_busy_next_inverted = NAND(~reset, job_or_output_queue)
-set job_or_queue [odb::dbNet_create $block job_or_output_queue]
+#   core_busy_next_inverted = ~((job_running | out_valid) & ~reset)
 set next_inverted [odb::dbNet_create $block core_busy_next_inverted]
 set core_busy [odb::dbNet_create $block core_busy]
-[pin_of $job_or_queue_gate A] connect $job_idle
-[pin_of $job_or_queue_gate B] connect $valid_idle
-[pin_of $job_or_queue_gate Y] connect $job_or_queue
-[pin_of $next_gate A] connect $reset_low
-[pin_of $next_gate B] connect $job_or_queue
+[pin_of $next_gate A1] connect $job_running_net
+[pin_of $next_gate A2] connect $valid_net
+[pin_of $next_gate B1] connect $reset_low
+[pin_of $next_gate B2] connect $reset_low
 [pin_of $next_gate Y] connect $next_inverted
 [pin_of $flop D] connect $next_inverted
 [pin_of $flop CLK] connect $leaf
 [pin_of $flop SE] connect $enable_net
 [pin_of $flop SI] connect $chain_net
 [pin_of $flop QN] connect $core_busy
-set job_running_net [$busy_input getNet]
 $busy_input connect $core_busy
 [pin_of $successor SI] connect $core_busy
 
@@ -128,12 +123,11 @@ close $hold_report
 # pin loses its wires, since they still reach the pin, and is routed again. Both are routed in a session of
 # their own, which is told the new pins of each kept net.
 set new_pins [dict create \
-  [$job_idle getName] [list spare_${group}_nand0/A] \
-  [$valid_idle getName] [list spare_${group}_nand0/B] \
-  [$reset_low getName] [list spare_${group}_nand1/A] \
+  [$valid_net getName] [list spare_${group}_oai0/A2] \
+  [$reset_low getName] [list spare_${group}_oai0/B1 spare_${group}_oai0/B2] \
   [$leaf getName] [list $flop_name/CLK] \
   [$enable_net getName] [list $flop_name/SE]]
-set rerouted [list $job_running_net $chain_net $tie $job_or_queue $next_inverted $core_busy {*}$delay_nets]
+set rerouted [list $job_running_net $chain_net $tie $next_inverted $core_busy {*}$delay_nets]
 set channel [open $dir/changed_nets.txt w]
 dict for {name pins} $new_pins {
   puts $channel "$name extended [join $pins { }]"

@@ -34,6 +34,13 @@ report_checks -from [get_pins $flop/CLK] -path_delay max -scenes ss -format full
 report_checks -to [get_pins $flop/D] -path_delay min -scenes ff -format full_clock_expanded -digits 1 \
   -fields {slew capacitance} > $dir/new_register_hold.txt
 
+# ELECTRICAL
+# Liberty's slew and capacitance limits, which a long new wire on a weak driver breaks first.
+report_check_types -max_slew -max_capacitance -violators > $dir/electrical.txt
+set channel [open $dir/electrical.txt]
+set electrical [regexp -all -line {VIOLATED} [read $channel]]
+close $channel
+
 set channel [open $dir/summary.txt w]
 puts $channel [format "setup WNS at SS %.1f ps (margin %d), hold WNS at FF %.1f ps (margin %d)" $setup $setup_margin \
   $hold $hold_margin]
@@ -47,8 +54,12 @@ foreach {delay scene margin} [list min ff $hold_margin max ss $setup_margin] {
     incr misses
   }
 }
+puts $channel "pins over Liberty's slew or capacitance limit: $electrical"
 close $channel
 puts [exec cat $dir/summary.txt]
+if {$electrical} {
+  error "$electrical pins over Liberty's slew or capacitance limit; see $dir/electrical.txt"
+}
 if {$misses} {
   error "$misses endpoints miss the project's margins; see $dir/summary.txt"
 }
