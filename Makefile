@@ -172,6 +172,8 @@ include signoff/eco2_own_checks.mk
 include signoff/eco2_view_checks.mk
 include eco/eco3/eco3.mk
 include eco/eco3/spare_table.mk
+include signoff/eco3_own_checks.mk
+include signoff/eco3_view_checks.mk
 
 # PICTURES
 # The placed layout picture of the README; a committed file, rebuilt by this rule.

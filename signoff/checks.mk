@@ -71,7 +71,7 @@ check-xprop:
 
 # A copy of the RTL whose tile port count keeps its value through the core reset.
 check-xprop-fails:
-	@rm -rf $(OWN)/damaged/rtl && mkdir -p $(OWN)/damaged && cp -r $(XPROP_RTL) $(OWN)/damaged/rtl
+	@rm -rf $(OWN)/damaged/rtl && mkdir -p $(OWN)/damaged && cp -rL $(XPROP_RTL) $(OWN)/damaged/rtl
 	@sed -i "s/count <= 2'd0;/count <= count;/" $(OWN)/damaged/rtl/tile_port.sv
 	@grep -q "count <= count;" $(OWN)/damaged/rtl/tile_port.sv
 	@$(call rejects,signoff/scripts/xprop.sh damaged_rtl $(OWN)/damaged/rtl $(OWN),$(OWN)/damaged/xprop.log,^FAIL xprop damaged_rtl: unknown control output,xprop)

@@ -15,6 +15,117 @@ set planned {
 set faults {}
 proc fault {text} { lappend ::faults $text }
 
+# USED SPARES
+# An ECO that takes spares into its logic lists them in USED_SPARES, one "instance master" a line. A listed
+# spare is held to its new function instead of its tie net.
+set used [dict create]
+if {[info exists ::env(USED_SPARES)]} {
+  set used_path $::env(USED_SPARES)
+  if {![file readable $used_path]} {
+    puts "FAIL spare ties: used spare list '$used_path' not found"
+    exit 1
+  }
+  set channel [open $used_path]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  foreach line $lines {
+    if {![regexp {^(\S+) (\S+)$} $line -> name master]} {
+      puts "FAIL spare ties: '$line' in $used_path is not 'instance master'"
+      exit 1
+    }
+    if {[dict exists $used $name]} { fault "$name is listed twice in $used_path" }
+    dict set used $name $master
+  }
+  if {![dict size $used]} {
+    puts "FAIL spare ties: $used_path lists no used spare"
+    exit 1
+  }
+}
+
+# Logic functions of the planned combinational spares. An input of a used spare may stay on its group's tie
+# net only where the function, with every such input at 0, still depends on each of its other inputs (two
+# inputs of an OAI22 on the tie net make a NAND2 of the others, for example).
+set functions {
+  inv {!$A} buf {$A} delay {$A} nand {!($A && $B)} nor {!($A || $B)}
+  aoi {!(($A1 && $A2) || ($B1 && $B2))} oai {!(($A1 || $A2) && ($B1 || $B2))} xor {$A != $B}
+}
+
+proc output_of {function values} {
+  dict with values {}
+  return [expr $function]
+}
+
+proc masked_inputs {function tied free} {
+  set masked {}
+  foreach input $free {
+    set others [lsearch -all -inline -not -exact $free $input]
+    set controls 0
+    for {set code 0} {$code < (1 << [llength $others]) && !$controls} {incr code} {
+      set values {}
+      foreach pin $tied { dict set values $pin 0 }
+      set bit 0
+      foreach pin $others {
+        dict set values $pin [expr {($code >> $bit) & 1}]
+        incr bit
+      }
+      dict set values $input 0
+      set low [output_of $function $values]
+      dict set values $input 1
+      set controls [expr {[output_of $function $values] != $low}]
+    }
+    if {!$controls} { lappend masked $input }
+  }
+  return $masked
+}
+
+# A used spare is placed, has every input on a net and every output driving a load. No input of the
+# flip-flop stays on a tie net, and an input of a gate only as the function above allows.
+proc check_used {inst tie_net tie_nets} {
+  global functions
+  set name [$inst getName]
+  regexp {^spare_[0-9]{2}_([a-z]+)[0-9]+$} $name -> cell
+  if {[dict get $::used $name] ne [[$inst getMaster] getName]} {
+    fault "$name is listed as used with master [dict get $::used $name], but is a [[$inst getMaster] getName]"
+  }
+  if {$cell ne "flop" && ![dict exists $functions $cell]} {
+    fault "$name is listed as used, but a $cell spare has no function to use"
+    return
+  }
+  set tied {}
+  set free {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        fault "used spare $name $pin is on no net"
+      } elseif {$net eq $tie_net && $cell ne "flop"} {
+        lappend tied $pin
+      } elseif {$net in $tie_nets} {
+        fault "used spare $name $pin is still on the tie net [$net getName]"
+      } else {
+        lappend free $pin
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      set loads 0
+      if {$net ne "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
+      }
+      if {!$loads} { fault "used spare $name $pin drives no load" }
+    }
+  }
+  if {[llength $tied] && ![llength $free]} {
+    fault "used spare $name has every input on [$tie_net getName]"
+  } elseif {[llength $tied]} {
+    set masked [masked_inputs [dict get $functions $cell] $tied $free]
+    if {[llength $masked]} {
+      fault "used spare $name holds [join $tied {, }] on [$tie_net getName], which leaves [join $masked {, }] without effect"
+    }
+  }
+  incr ::tied_low [llength $tied]
+}
+
 # SPARES BY GROUP
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -29,6 +140,24 @@ foreach inst [$block getInsts] {
 if {[dict size $groups] == 0} {
   puts "FAIL spare ties $database: no spare group found"
   exit 1
+}
+
+set tie_nets {}
+foreach group [dict keys $groups] {
+  set tie [$block findInst spare_${group}_tie0]
+  if {$tie ne "NULL" && [$tie findITerm L] ne "NULL" && [[$tie findITerm L] getNet] ne "NULL"} {
+    lappend tie_nets [[$tie findITerm L] getNet]
+  }
+}
+set tied_low 0
+set used_dont_touch 0
+dict for {name master} $used {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fault "$name is listed as used, but there is no such instance"
+  } elseif {![regexp {^spare_([0-9]{2})_[a-z]+[0-9]+$} $name -> group] || ![dict exists $groups $group]} {
+    fault "$name is listed as used, but is not a spare of any group"
+  }
 }
 
 set spares 0
@@ -80,6 +209,12 @@ foreach group [lsort [dict keys $groups]] {
   # PINS, DONT_TOUCH AND PLACEMENT
   foreach inst $members {
     set name [$inst getName]
+    if {[dict exists $used $name]} {
+      check_used $inst $tie_net $tie_nets
+      if {![$inst isPlaced]} { fault "$name is not placed" }
+      if {[$inst isDoNotTouch]} { incr used_dont_touch }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       set pin [[$iterm getMTerm] getName]
@@ -104,5 +239,12 @@ if {[llength $faults]} {
   puts "FAIL spare ties $database: [llength $faults] faults in $group_count groups, first: [lindex $faults 0]"
   exit 1
 }
-puts "PASS spare ties $database: $group_count groups, $spares spares, each group as planned, every spare input on its\
-  group's tie net, every spare output unconnected, dont_touch on every spare"
+if {![dict size $used]} {
+  puts "PASS spare ties $database: $group_count groups, $spares spares, each group as planned, every spare input on its\
+    group's tie net, every spare output unconnected, dont_touch on every spare"
+} else {
+  puts "PASS spare ties $database: $group_count groups, $spares spares, each group as planned, every unused spare input\
+    on its group's tie net, every unused spare output unconnected, dont_touch on every unused spare; [dict size $used]\
+    used spares ([join [lsort [dict keys $used]] {, }]) off the tie nets and driving loads, $tied_low inputs held low\
+    by their function, $used_dont_touch with dont_touch"
+}
