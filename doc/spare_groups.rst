@@ -310,7 +310,7 @@
      - 17.1
      - 34.6
      - 8.1
-     - ``spare_20_flop0``, ``spare_20_nand0``, ``spare_20_nand1``
+     - ``spare_20_flop0``, ``spare_20_oai0``
    * - 21
      - 192.4, 82.3
      - 3.6 x 0.54

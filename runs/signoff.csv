@@ -53,3 +53,21 @@ maggiore_eco2,setup_slack_ns,0.047922
 maggiore_eco2,synth_cells,36848
 maggiore_eco2,timed_endpoints,20234
 maggiore_eco2,wire_length_um,257224
+maggiore_eco3,bench_latency_cycles,9
+maggiore_eco3,bench_stalled_rate_pct,100.063
+maggiore_eco3,bench_sustained_rate_pct,100
+maggiore_eco3,block_power_mw,10.1564
+maggiore_eco3,cell_area_um2,5197.62
+maggiore_eco3,core_area_um2,26810.9
+maggiore_eco3,die_area_um2,28283.1
+maggiore_eco3,excepted_endpoints,468
+maggiore_eco3,exceptions,30
+maggiore_eco3,hold_slack_ns,0.010399
+maggiore_eco3,max_delays_ns,0.941
+maggiore_eco3,multicycles,11
+maggiore_eco3,period_ns,0.941
+maggiore_eco3,power_mw,49.3913
+maggiore_eco3,setup_slack_ns,0.04792
+maggiore_eco3,synth_cells,36853
+maggiore_eco3,timed_endpoints,20238
+maggiore_eco3,wire_length_um,257435
