@@ -124,7 +124,7 @@ side_by_side = for rule in $(1); do \
 	done
 
 .PHONY: signoff signoff-level-% base-unchanged base-unchanged-fails eco1-unchanged eco2-unchanged
-signoff: final views digests eco1-final eco1-views eco2-final eco2-views eco3-final eco3-views
+signoff: final views digests eco1-final eco1-views eco2-final eco2-views eco3-synth eco3-final eco3-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory base-unchanged eco1-unchanged eco2-unchanged base-unchanged-fails eco1-cones-fails || status=1; \
@@ -192,6 +192,11 @@ doc/images/routed_eco2.png: $(ECO2_FLOW)/final.odb
 
 doc/images/routed_eco3.png: $(ECO3_FLOW)/final.odb
 	cp $(ECO3_FLOW)/reports/final/layout.png $@
+
+# ECO 3's nine changed nets highlighted over the cells, from group 20 to the output port.
+doc/images/eco3_nets.png: $(ECO3_FLOW)/final.odb eco/eco3/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DATABASE=$(ECO3_FLOW)/final.odb CHANGED_NETS=$(ECO3_FLOW)/reports/eco/changed_nets.txt \
+	  PICTURE=$@ openroad -gui -no_init -exit eco/eco3/eco_picture.tcl
 
 # The spare groups of ECO 2 with the 25 um reach of each group's centre, drawn from the final DEF.
 doc/images/spares_eco2.png: $(ECO2_FLOW)/final.odb eco/eco2/spare_picture.py eco/eco2/spares.py

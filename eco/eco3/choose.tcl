@@ -14,16 +14,17 @@ file mkdir $dir
 # SOURCES
 # The register's next state is ~reset & (job_running | out_valid), one OAI22 of the true values. job_running
 # is taken where the busy synchronizer's data gate takes it now, from the inverter of the register's QN. The
-# queue's out_valid is taken on the output port's net, whose buffer drives the long wire: the register's
-# own QN and its scan stitch's delay cell drive too weakly for it. The core reset comes low from the QN of
-# the synchronizer's reset copy.
+# queue's out_valid is taken at the input of the output port's buffer, so that the port keeps its own
+# timing: a branch on the port's net put 37 ps on its clock-to-output arc and broke its timing model. The
+# core reset comes low from the QN of the synchronizer's reset copy.
 set job_running [register_named job_running]
 set out_valid [register_named out_valid]
 set reset [register_named job_sync.core_rst]
 set first_stage [register_named job_sync.busy_sync.first_stage]
 set job_idle_net [[pin_of $job_running QN] getNet]
 set reset_low_net [[pin_of $reset QN] getNet]
-set valid_net [[$block findBTerm out_valid] getNet]
+set port_buffer [[[[$block findBTerm out_valid] getNet] getFirstOutput] getInst]
+set valid_net [[pin_of $port_buffer A] getNet]
 set valid_tap [[$valid_net getFirstOutput] getInst]
 
 # The first stage's data gate takes job_running from an inverter of the register's QN. That input moves to
@@ -65,7 +66,10 @@ foreach leaf [core_clk_leaves] {
 
 # GROUPS
 # Each group is costed by the distances from its flip-flop to the four places that the new wires reach and
-# to the nearest qualifying leaf. Its three nearest leaves go to the trial.
+# to the nearest qualifying leaf. Three of the places sit at the job synchronizer, beside ring_clk leaves
+# whose clock pins read 53 ps of the 60 ps slew limit at TT. Wires run there from group 14, which has the
+# shortest longest wire, moved twelve of those registers by 0.58 ps, so the sum keeps them short. Each
+# group's three nearest leaves go to the trial.
 set candidates {}
 dict for {group cells} [spare_groups] {
   set flop [$block findInst spare_${group}_flop0]
@@ -78,15 +82,16 @@ dict for {group cells} [spare_groups] {
     lappend leaves [list [lindex $nearest 0] $net $slack [lindex $nearest 1]]
   }
   set leaves [lrange [lsort -real -index 0 $leaves] 0 2]
-  set cost [expr {[tcl::mathop::+ {*}$sources] + [lindex $leaves 0 0]}]
+  set longest [tcl::mathfunc::max {*}$sources]
+  set total [expr {[tcl::mathop::+ {*}$sources] + [lindex $leaves 0 0]}]
   foreach leaf $leaves {
     lassign $leaf distance net slack sink
-    lappend candidates [list $cost $group [$flop getName] $sources [$net getName] $slack $distance [$sink getName]]
+    lappend candidates [list $longest $total $group [$flop getName] $sources [$net getName] $slack $distance [$sink getName]]
   }
 }
 set channel [open $dir/candidates.txt w]
-foreach candidate [lsort -real -index 0 $candidates] {
-  lassign $candidate cost group flop sources leaf slack distance sink
+foreach candidate [lsort -real -index 1 $candidates] {
+  lassign $candidate longest cost group flop sources leaf slack distance sink
   puts $channel [format "group %s cost %.1f flop %s sources %s leaf %s hold %.1f distance %.1f sink %s" $group $cost $flop \
     [join [lmap source $sources { format %.1f $source }] ,] $leaf $slack $distance $sink]
 }
