@@ -8,9 +8,11 @@ Its first plan put a sticky status bit in bit 111 of the ring's read-back
 word, and findings 14, 15 and 17 apply to that plan alone. Findings 18 to 24
 come from the review of ECO 2's plan for release 1.3. Its first plan also
 opened the abstract over the keep-out, and finding 20 applies to that plan
-alone. Every fix is in Specification, Interface or Integration notes, and
-those of the ECOs are described in Specification, ECO 1 and ECO 2.
-The results of the tests and runs named here are recorded in ``runs/``.
+alone. Findings 25 to 29 come from the review of ECO 3's plan for release
+1.4 and are listed under ECO 3 below. Every fix is in Specification, Interface
+or Integration notes, and those of the ECOs are described in Specification,
+ECO 1, ECO 2 and ECO 3: busy until the last beat has left. The results of the
+tests and runs named here are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +282,74 @@ The results of the tests and runs named here are recorded in ``runs/``.
      - ``dont_touch`` is set after the tie connections and the supply
        connection, and the metal-only procedure clears it first.
      - ``grid`` and ``lvs`` pass on ``maggiore_eco2``
+
+ECO 3
+-----
+
+ECO 3 makes ``busy`` cover the output queue, in metal alone with spares of
+ECO 2, on release 1.3's routed database (Specification, ECO 3: busy until the
+last beat has left).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 25
+     - The incremental router moves clock wires outside the change, and hold
+       has 0.4 ps of room. In ECO 2 the stage took the wires off 32 nets and
+       126 changed, 46 of them clock nets, and ``core_reset_entry`` on the
+       free-running tree was clocked 0.98 ps earlier. The same move against
+       release 1.3's worst hold path (+10.4 ps at FF) leaves +9.4 ps, on a
+       path that one group's buffer and two delay cells cannot reach. The
+       ``[frozen]`` check's ``clock_tree`` item compares cells, not wires, and
+       would not see it.
+     - serious
+     - The changed nets are routed in a scratch session from the DEF, with
+       every other net held as special wiring, and their wires are spliced
+       into the patched database. The timing round compares every register's
+       clock arrival with the start's.
+     - The timing round, which fails on a move over 0.5 ps outside the joined
+       leaf, hold of at least +10 ps at FF in both modes, and the list of
+       changed nets, which holds no clock net but the joined leaf
+   * - 26
+     - The goal of ``nets_rerouted`` at most 60 lies below either earlier
+       ECO's collateral alone. ECO 1 touched 66 nets and the router changed
+       65 more, and ECO 2 touched 32 and changed about 94 more.
+     - serious
+     - With the held wiring the collateral falls to nearly none, and the goal
+       stays at 60.
+     - ``goals`` on ``maggiore_eco3``, and the record, which splits the
+       changed nets by cause
+   * - 27
+     - A bound of three ``ring_clk`` cycles after the last beat leaves fails
+       on a correct design. The new register adds a ``core_clk`` cycle ahead
+       of the synchronizer. If the first ring edge comes less than 941 ps
+       after the edge at which the beat leaves, the first stage takes 1 there,
+       its output falls at the third ring edge, and an update reads 1 at the
+       third edge and 0 first at the fourth.
+     - serious
+     - The bound is stated in update edges, and Interface, Register ring
+       states the base's bound at the job's end in the same form.
+     - Bench run ``stalls``, which sweeps the edge at which the last beat
+       leaves over eleven ``core_clk`` cycles and places updates at the
+       second, third and fourth ring edges after it
+   * - 28
+     - A crossing entry ``core_busy`` matches nothing in the final netlist,
+       because the register there is a spare.
+     - minor
+     - The entry names the spare's instance, ``spare_20_flop0``.
+     - ``crossings`` passes on ``maggiore_eco3`` with the spare under the
+       synchronizer entry
+   * - 29
+     - The leaf rule judged hold alone, and metal alone cannot split a leaf.
+       Only 243 registers are on free-running leaves, and in release 1.1 a
+       six-flop leaf read 62.9 ps at TT.
+     - minor
+     - The chosen leaf must also keep every clock pin at or below 55 ps at
+       TT, judged by a trial join on the start's extraction.
+     - The timing round at TT and the sign-off's ``clocks``

@@ -30,6 +30,13 @@ signed off as the level ``maggiore_eco2`` (Specification, ECO 2). Release 1.3
 below gives what it changes for the top level, and its figures are in
 runs/17-release-1.3.
 
+Release 1.4 keeps ``busy`` high until a job's last beat has left the output
+port (ECO 3). It is a metal-only change on release 1.3's routed database, made
+with the spare cells of release 1.3, and signed off as the level
+``maggiore_eco3`` (Specification, ECO 3: busy until the last beat has left).
+Release 1.4 below gives what it changes for the top level, and its figures are
+in runs/18-release-1.4.
+
 Release 1.2
 -----------
 
@@ -120,6 +127,56 @@ rectangle as occupied and no macro can sit in the notch. The keep-out
 therefore serves neither the placement nor the routing of the top level. The
 same holds for releases 1.0.1 to 1.2, whose abstract release 1.3 keeps.
 
+Release 1.4
+-----------
+
+ECO 3 keeps the outline, the pins, the supply grid, the base layers and the
+place and master of every cell of release 1.3. The ports, budgets, resets,
+clocks, latency and rates do not change. For the top level the changes are
+these:
+
+- ``busy`` (read-back bit 106) stays high until the job has ended and its
+  last beat has left the output port, also while a low ``out_ready`` holds up
+  to two of the job's beats in the output queue. Interface, Register ring
+  gives the bound in ring update edges for release 1.4 and for releases 1.1
+  to 1.3. Host software may take ``busy`` low as the end of a job's output
+  from release 1.4 only.
+- No port or pin changes, and the LEF equals release 1.3's, which is release
+  1.1's. Every arc of the timing models is still there, and none is new. The
+  ``out_valid`` arcs are slower, because the ECO's 124 um wire to group 20
+  hangs on the inverter in front of the port's buffer. Its clock-to-output
+  arc at the smallest load goes from 385.6 to 487.4 ps at SS and from 228.5
+  to 270.6 ps at FF, and the port keeps 282.5 ps of slack against its
+  376 ps output delay at SS (386 ps at release 1.3). A top level that budgets
+  ``out_valid`` tighter than the block's constraints must read the new
+  models. Every arc that moves by more than 1 ps is listed with its cause in
+  runs/18-release-1.4.
+- Two spares of group 20 (``spare_20_oai0`` and ``spare_20_flop0``) now
+  carry logic. ``spare_20_flop0`` is a working register on the ``core_clk``
+  tree, so a timer that reads the netlist reports 53 spare clock pins as
+  unclocked instead of 54. A top-level flow must keep every spare as it is,
+  the used ones included.
+- ``spare_20_flop0`` joins scan chain 2, which grows from 542 to 543
+  flip-flops, so that chain's data at ``scan_out[2]`` changes polarity.
+- Only metal and via layers are meant to change (Mask order).
+
+The views of release 1.4 are committed in ``views/eco3/``, and ``make
+eco3-views`` writes the whole set into ``build/eco3/views``.
+
+Mask order
+~~~~~~~~~~
+
+The top level takes the GDS of release 1.4 whole, as for the earlier
+releases. A mask order, however, needs new masks only for the layers that
+differ from release 1.3's. ``make eco3-own-checks`` compares the two GDS files
+layer by layer and fails if any layer below M1 differs, so a signed-off
+release 1.4 keeps every base-layer mask of release 1.3.
+
+At release 1.4 the comparison (``make eco3-check-gds``) finds these layers
+changed: M1 to M6 and V1 to V5 (GDS layers 19, 20, 21, 25, 30, 35, 40, 45,
+50, 55 and 60, datatype 0). M7 to M9, V6 to V8 and every layer below M1 are
+the same as release 1.3's, so the mask order names eleven masks.
+
 Instance, views and corners
 ---------------------------
 
@@ -128,8 +185,9 @@ Instance, views and corners
 committed under ``views/``, and every whole sign-off run checks that the
 committed copies equal the ones just built. The views of release 1.2 are
 written into ``build/eco1/views`` and committed under ``views/eco1/`` in the
-same way (Release 1.2), and those of release 1.3 into ``build/eco2/views``
-and ``views/eco2/`` (Release 1.3).
+same way (Release 1.2), those of release 1.3 into ``build/eco2/views`` and
+``views/eco2/`` (Release 1.3), and those of release 1.4 into
+``build/eco3/views`` and ``views/eco3/`` (Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -1039,7 +1097,8 @@ project's scan shift check moved a pattern through on the final netlist of
 release 1.1 (runs/15-release-1.1). Release 1.2 adds its new flip-flops to
 the nearest ``core_clk`` chains, and its lengths are in runs/16-release-1.2.
 Release 1.3 keeps those lengths, and its spare flip-flops are on no chain
-(Release 1.3).
+(Release 1.3). Release 1.4 adds ``spare_20_flop0`` to one ``core_clk`` chain,
+and its lengths are in runs/18-release-1.4.
 
 .. list-table::
    :header-rows: 1
@@ -1078,10 +1137,17 @@ inverts its data.
 Known limits
 ------------
 
-- Nothing stands in ``signoff/pending``. The block's thinnest timing
-  margins are +48.6 ps of setup at SS, at the enable of the clock gate
-  ``row_prefetch.queue_gate_2``, and +10.0 ps of hold at FF
-  (runs/15-release-1.1). The hold margin is the repair's own 10 ps; flat
+- Two rows stand in ``signoff/pending``, and both give the tool as their
+  reason. They hold the early runs of ``maggiore_eco1`` and
+  ``maggiore_eco2``, which read ECO 1's patched netlist. Its scan chains are
+  not yet stitched, yet the early run still asks the four scan-port
+  multicycle paths of ``func.sdc`` to match a path, although ``signoff help
+  early`` says that it leaves them out for unstitched chains. The whole run
+  on each ECO's routed database judges those paths, and its exceptions check
+  passes.
+- The block's thinnest timing margins are +48.6 ps of setup at SS, at the
+  enable of the clock gate ``row_prefetch.queue_gate_2``, and +10.0 ps of
+  hold at FF (runs/15-release-1.1). The hold margin is the repair's own 10 ps; flat
   chip-level timing has read hold inside a block 4 to 6 ps lower than the
   block alone, which that margin covers.
 - The SRAM has a typical-only view. Every SRAM path in the sign-off's slack
@@ -1126,8 +1192,8 @@ Known limits
   such a group needs longer wires between its cells. Specification, ECO 2
   gives each group's rows and runs of fill.
 - This note gives the margins and limits of release 1.1. Those of release
-  1.2 are in runs/16-release-1.2, and those of release 1.3 in
-  runs/17-release-1.3.
+  1.2 are in runs/16-release-1.2, those of release 1.3 in
+  runs/17-release-1.3, and those of release 1.4 in runs/18-release-1.4.
 
 What was read and what was not
 ------------------------------
@@ -1150,5 +1216,6 @@ sign-off's slacks. Their figures for these views are those of
 runs/15-release-1.1. We did not open the GDS in a viewer beyond the layout
 picture, and did not time the block inside a real top level.
 
-The notes on releases 1.2 and 1.3 give no figure of their own, and the ECOs'
-figures are in runs/16-release-1.2 and runs/17-release-1.3.
+The notes on releases 1.2 to 1.4 give no figure of their own, and the ECOs'
+figures are in runs/16-release-1.2, runs/17-release-1.3 and
+runs/18-release-1.4.

@@ -258,7 +258,7 @@ one-cycle pulse.
      -
    * - 106
      - ``busy``
-     - A request is pending or the core is running a job
+     - A request is pending, or the core still holds a job (see below)
    * - 107
      - ``pending``
      - A request is pending (raised, and the handshake not yet idle again)
@@ -275,12 +275,61 @@ one-cycle pulse.
      - 0
      -
 
-The status bits 106 to 110 are sampled in the ring domain: ``busy`` and
-``coefficient_error`` come from the core through two-flop synchronizers and lag
-the core by up to three ``ring_clk`` cycles. After a go, ``busy`` is high from
-the update onward, and it falls within three ``ring_clk`` cycles of the job's
-end. The job registers are not reset and read back undefined until first
-written.
+The status bits 106 to 110 are sampled in the ring domain. ``busy`` and
+``coefficient_error`` come from the core through two-flop synchronizers, and
+an update loads the value that a synchronizer held before the update's edge.
+``coefficient_error`` lags the core by up to three ``ring_clk`` cycles. The
+job registers are not reset and read back undefined until first written.
+
+``busy`` is ``pending`` ORed with a core term, so it is high from the update
+that raises a go. The core term and the ``core_clk`` edge from which its fall
+is counted (the reference edge) depend on the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Core term high
+     - Reference edge
+   * - 1.1 to 1.3
+     - While a job runs
+     - The edge at which the job ends (see `Job start`_)
+   * - 1.4
+     - While a job runs or the output queue holds a beat
+     - The first edge after which no job runs and the output queue is empty.
+       Normally this is the edge at which ``out_valid`` and ``out_ready`` take
+       the job's last beat.
+
+At release 1.4 a ``busy`` read low after a job's go therefore means that the
+job has ended and that its last beat has left the output port, even where
+``out_ready`` held up to two of its beats in the output queue after the job's
+end. A ring reset is the exception (`Resets`_).
+
+An update that leaves no request pending reads ``busy`` from the core term
+alone. Counted in ``ring_clk`` edges after the reference edge, such an update
+reads it as follows in every release, up to the next go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Update at ``ring_clk`` edge
+     - ``busy`` read back
+   * - First or second
+     - 1
+   * - Third
+     - 0 or 1
+   * - Fourth and later
+     - 0
+
+At release 1.4 the core term is registered, so after a job it falls one
+``core_clk`` cycle after the reference edge. When the first ``ring_clk`` edge
+comes less than one ``core_clk`` period (941 ps) after the reference edge, the
+synchronizer can still take 1 there, and the update at the third edge then
+reads 1.
+
+When the core term is high, a core reset clears it at edge ``k + 2`` of
+`Resets`_ in every release, and the table applies with that edge as the
+reference edge. A ring reset clears the synchronizer (`Resets`_).
 
 Jobs
 ----
@@ -340,9 +389,10 @@ no request is pending stays pending and starts when that job ends.
 
 A job ends when all its points have left the lanes for the output queue and all
 its sample beats have been taken. Up to two beats can then still wait in the
-output queue. A job with ``point_count`` = 0 takes its ``segment_beats`` beats
-and returns no point. A job with ``segment_beats`` = 0 ends at once with no
-point, whatever its ``point_count``.
+output queue. From release 1.4 ``busy`` stays high until they have left (see
+`Register ring`_). A job with ``point_count`` = 0 takes its ``segment_beats``
+beats and returns no point. A job with ``segment_beats`` = 0 ends at once with
+no point, whatever its ``point_count``.
 
 Throughput and latency
 ----------------------
@@ -447,7 +497,8 @@ Ring reset
    cleared. The job registers keep their contents. The minimum length is 4
    ``ring_clk`` cycles. The synchronizers of ``busy`` and
    ``coefficient_error`` are cleared with the ring, so an update at edge
-   ``j + 2`` or ``j + 3`` can read ``busy`` low while a job still runs.
+   ``j + 2`` or ``j + 3`` can read ``busy`` low while its core term
+   (`Register ring`_) is still high.
 
 A reset of one domain leaves the other domain's registers alone, and leaves
 the crossing idle without a spurious request.
@@ -506,7 +557,9 @@ flip-flop is on one of nine chains: chains 0 to 7 on ``core_clk`` and chain 8
 on ``ring_clk``. From release 1.3 on, the spare flip-flops of the spare groups
 (Specification, ECO 2) are on no chain. Their clock, data, scan-in and
 scan-enable pins sit on their group's tie-low net, so they hold no state that
-a test can see.
+a test can see. From release 1.4 one of them, ``spare_20_flop0``, holds the
+core term of ``busy`` and is a working flip-flop on a ``core_clk`` chain
+(Specification, ECO 3: busy until the last beat has left).
 The scan flip-flops have only a QN output, so each flip-flop of a chain
 inverts the bit that it passes on. A chain of odd length therefore inverts its
 data from ``scan_in`` to ``scan_out``, and one of even length does not. The

@@ -1325,10 +1325,13 @@ In both steps a signal wire over a cell's pins or M2 obstructions costs as
 much as 2 um of distance. Wires that still lie over spare pins are left to the
 detailed router, which moves them, and they count in ``nets_rerouted``. The
 table below is written by eco/eco2/group_table.py (``make eco2-group-table``)
-from ECO 2's final database and the stage's reports. It gives each group's
+from ECO 2's final database and the stages' reports. It gives each group's
 place, how many rows and runs of fill it takes, the wires that lay over its
-pins, the nets changed around it, and the nearest ``core_clk`` leaf that a
-spare flip-flop may join (see Metal-only change procedure).
+pins and the nets changed around it. For the flip-flops it names the nearest
+``core_clk`` leaf that keeps the hold rule, with the gate that drives it, and
+the nearest free-running leaf that meets both the hold and the slew rule of
+Metal-only change procedure. It also marks the spares that ECO 3 used (ECO 3:
+busy until the last beat has left).
 
 .. image:: images/spares_eco2.png
    :alt: Spare groups of ECO 2 in red, with the 25 um reach of each group's centre in green
@@ -1467,18 +1470,26 @@ A later fix uses the spares and changes M1 to M7 only:
 1. Clear ``dont_touch`` on the cells that the fix uses.
 2. Cut the used inputs from the group's tie net and join them to the new
    nets. Inputs that the fix does not use stay on the tie net.
-3. Join a flip-flop's clock pin to a leaf of its clock whose registers keep
-   3 ps over the hold margin at FF, as in ECO 1. The table under Spare groups
-   gives, for each group, the nearest ``core_clk`` leaf that meets this rule
-   and its distance.
+3. Join a flip-flop's clock pin to a leaf of its clock whose gate suits the
+   new register, whose registers keep 3 ps over the hold margin at FF, as in
+   ECO 1, and whose clock pins stay at or below 55 ps at TT in a trial join
+   with the new pin. A register that must see every edge needs a
+   free-running leaf, and metal alone cannot split a leaf that fails the
+   slew rule. The table under Spare groups gives, for each group, the
+   nearest ``core_clk`` leaf with its gate and the nearest free-running leaf
+   that meets both rules, with their distances.
 4. Stitch a flip-flop into the nearest chain of its clock. Its SI takes the
    predecessor's output, the successor's SI takes its QN, and its SE joins
    the chain's scan enable. The chain grows by one, so its data at
    ``scan_out`` changes polarity.
 5. Where a new path needs more hold, put one of the group's delay cells into
    it.
-6. Route the changed nets, extract and time the whole block, with hold of at
-   least +10 ps at FF and setup of at least +28 ps at SS.
+6. Route the changed nets in a session of their own with every other net
+   held as special wiring, and splice their wires into the database (ECO 3:
+   busy until the last beat has left, Scratch route and splice). Extract and
+   time the whole block, with hold of at least +10 ps at FF and setup of at
+   least +28 ps at SS, and compare every register's clock arrival with the
+   start's.
 
 Verification
 ~~~~~~~~~~~~
@@ -1524,3 +1535,313 @@ Verification
 - The sign-off's grid and LVS checks show every spare on the supply.
 
 The results of ECO 2's runs are recorded in runs/17-release-1.3.
+
+ECO 3: busy until the last beat has left
+----------------------------------------
+
+Release 1.3 is signed off. Its ``busy`` (read-back bit 106) falls a few
+``ring_clk`` cycles after the job's end, and a job ends when its last point has
+left the lanes for the output queue. With ``out_ready`` low at that moment, up
+to two beats of the job still wait in the output queue, so a host that polls
+``busy`` can read it low before the compositor has its last beat.
+ECO 3 makes ``busy`` cover the output queue (Interface, Register ring). It is
+a metal-only change on release 1.3's routed database, made with the spares of
+ECO 2, and it arrives with release 1.4.
+
+Function
+~~~~~~~~
+
+A new core register, ``core_busy``, takes ``job_running | out_valid`` at each
+``core_clk`` edge and is cleared by the core reset. It drives the ``busy``
+synchronizer in place of ``job_running``. The change is
+``eco/eco3/rtl.patch``, applied on top of ECO 1's patched copies, since ECO 2
+changed no RTL.
+
+``busy`` is then high from the update that raises a go until the job has ended
+and its last beat has left the output port, at the ``core_clk`` edge at which
+``out_valid`` and ``out_ready`` take it. The register adds one ``core_clk``
+cycle ahead of the two-flop synchronizer, and an update loads the value from
+before its edge. If the first ring edge comes within 941 ps of the edge at
+which the last beat leaves, the synchronizer's first stage can still take 1
+there. Its output then falls at the third ring edge, so an update reads 1 at
+the third edge and 0 first at the fourth. Interface, Register ring therefore states the
+bound in update edges, for release 1.4 and for the base (Design review,
+finding 27).
+
+The rest of the read-back, the job start rules and the end of a job do not
+change. The next job still starts when the running one ends, so the rates and
+the latency are those of release 1.3, and a second job's points may queue
+behind the first job's last beats as before. A core reset clears
+``core_busy`` with the output queue and ``job_running``. A ring reset acts as
+before.
+
+Register from the spares
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage chooses by query the group nearest to the four places that the new
+wires reach, plus the nearest qualifying leaf (see Leaf and chain). The four
+places are the inverter that gives ``job_running`` to the ``busy``
+synchronizer, the inverter in front of the output port's buffer of
+``out_valid``, the core reset copy ``job_sync.core_rst``, and the data gate
+of the ``busy`` synchronizer. Three of them sit at the job synchronizer, so
+the group is costed by the sum of the distances, which keeps three wires
+short. Group 20 (centre 76.1, 79.9 um) lies 20.4 um from the three and
+128.1 um from the fourth.
+
+The kit's scan flip-flop has only a QN output, so the flip-flop stores the
+inverted next state, ``~(~reset & (job_running | out_valid))``, which is one
+OAI22, and its QN gives ``core_busy``. Two cells of group 20 are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Inputs
+     - Output
+   * - ``spare_20_oai0``
+     - ``OAI22x1``
+     - A1 ``_32639_`` (``job_running``), A2 ``net3520`` (``out_valid`` at the
+       input of the port's buffer ``output3520``), B1 and B2 ``_00003_``
+       (``job_sync.core_rst``'s QN, the core reset low)
+     - ``core_busy_next_inverted``
+   * - ``spare_20_flop0``
+     - ``SDFHx1``
+     - D ``core_busy_next_inverted``, CLK ``clknet_4_11_0_core_clk_regs``,
+       SI ``_00854_``, SE ``net3683``
+     - QN ``core_busy``
+
+``core_busy`` replaces ``job_running`` (net ``_32639_``) on pin B of
+``_52148_``, the AND2 that joins the data with the ring reset in front of
+``job_sync.busy_sync.first_stage``. It also drives the scan input of the next
+register on the chain (see Leaf and chain).
+
+``out_valid`` is taken at the input of the output port's buffer, where an
+INVx1 drives it, and the wire to group 20 is about 124 um long. Two other
+places failed on the way (runs/18-release-1.4). The delay cell on the
+``out_valid`` register's scan stitch left 376 ps of slew at SS on that wire,
+against Liberty's 320 ps. The port's own net added 37 ps to the port's
+clock-to-output arc at SS and 103 ps to its slew, and the timing model then
+no longer matched the database. From the buffer's input the port keeps its
+net, and its timing model still describes it, but the inverter drives
+17.4 fF with 223 ps of slew at SS. The port's clock-to-output arc is
+102.9 ps slower at SS and 48.0 ps at FF, and the port keeps 282.5 ps of slack
+against its 376 ps output delay (Integration notes, Release 1.4).
+
+Before routing, hold at FF was estimated at 24.1 ps at the new scan input and
+26.3 ps at the next register's scan input, so the group's delay cells and
+buffer were not needed. The other cells of group 20 stay on ``spare_20_low``.
+
+Leaf and chain
+~~~~~~~~~~~~~~
+
+The flip-flop must see every ``core_clk`` edge, so it joins a free-running
+leaf, not one behind a clock gate. A leaf qualifies where its registers hold
+3 ps over the hold margin at FF (13 ps) and where every clock pin of the leaf
+stays at or below 55 ps at TT with the new pin. Metal alone cannot split a
+leaf that fails the slew rule, so the rule is judged before the join (Design
+review, finding 29).
+
+The slew is judged by a trial join on the start's extraction. The extraction
+holds no wire for the new stub, so the trial adds the change in the leaf's
+worst slew between placement estimates without and with the new pin to the
+extracted figure.
+
+``spare_20_flop0/CLK`` joins ``clknet_4_11_0_core_clk_regs``, 8.1 um from the
+flip-flop. The leaf's registers hold 17.1 ps at FF. The trial join read
+34.6 ps at TT against 26.9 ps extracted before, and after routing the leaf
+reads 33.0 ps.
+
+The flip-flop joins the scan chain in front of ``position.low_carry[1]``, the
+nearest register on the same leaf. Its SI takes that register's former scan
+input (``_00854_``), its SE takes the register's scan enable (``net3683``), and
+``position.low_carry[1]/SI`` takes ``core_busy``. That chain grows by one
+flip-flop, so its data at ``scan_out`` changes polarity. The chain and its
+length are given in runs/18-release-1.4.
+
+Scratch route and splice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's incremental router moves wires outside the change, clock wires
+among them. In ECO 2 it changed 126 nets, 46 of them clock nets, for 32 whose
+wires the stage had taken off, and the hold margin leaves no room for that
+(Design review, finding 25). ECO 3 therefore routes its nets in a session of
+its own and keeps every other wire as it was.
+
+Nine nets change. Four only gain pins and keep their wires: ``net3520``,
+``_00003_``, the leaf ``clknet_4_11_0_core_clk_regs`` and the scan enable
+``net3683``. Five lose their wires and are routed again, because they lost a
+pin or are new: ``_32639_`` (it lost the data gate's pin), ``_00854_`` (it
+lost the next register's scan input), the tie net ``spare_20_low``,
+``core_busy_next_inverted`` and ``core_busy``.
+
+- The scratch session (eco/eco3/route.py) reads the patched DEF. A database
+  read from the .odb crashed the router once the other nets had been made
+  special, so the DEF is read instead.
+- A kept net's new pins move to a stub net of their own. The stub ends on a
+  pin that the session places on a short piece of the kept net's nearest
+  wire on a routing layer (M4 and up for the leaf), with no via of the net
+  near it, and the held wiring is cut back around that piece.
+- Every other net (37,991 with the kept ones) is made special, and its
+  shapes become special wires (765,739 shapes, the router's patches
+  included). The router never touches special wiring.
+- The five routed nets and the four stubs are routed with the flow's layers
+  and adjustments. Global routing runs on one thread, because at four the
+  flow's incremental route gave one net other guides in some builds.
+  Detailed routing runs on the flow's eight threads and ends with no
+  violation.
+- eco/eco3/splice.py encodes the routed nets' wiring, and each kept net's
+  wiring followed by its stub's, from the DEF into the patched database, so
+  every other net keeps its wires exactly.
+
+A kept net keeps its wires because rerouting it moves its neighbours'
+coupling. The first development run routed the leaf again from scratch, and
+16 ``ring_clk`` registers whose leaf ran on the next M6 track arrived 1.58 ps
+earlier at SS, which the arrival comparison failed. The same comparison
+rejected group 14, whose shorter longest wire brought three 60 um wires into
+the job synchronizer and moved 12 ``job_word`` registers by 0.58 ps. The wire
+lengths are given in runs/18-release-1.4.
+
+Timing round
+~~~~~~~~~~~~
+
+The whole block is timed on an extraction made in a session of its own, with
+both modes together, and the stage stops on any endpoint under the margins
+and on any pin over Liberty's slew or capacitance limit.
+Nothing is repaired, since a metal-only change can add no cell. The clock-pin
+slew is timed at TT in another session (eco/eco3/eco_slew.tcl).
+
+Every register's clock arrival at SS and FF is then compared with the
+start's (eco/eco3/compare_arrivals.py). The comparison fails on a move over
+0.5 ps off the joined leaf, on a missing register, and on a new register off
+the joined leaf.
+
+.. list-table:: Timing round of the development run
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - Setup at SS, whole block, both modes
+     - +47.9 ps, as release 1.3
+     - at least +28 ps
+   * - Hold at FF, whole block, both modes
+     - +10.4 ps, as release 1.3
+     - at least +10 ps
+   * - Hold at FF, ``spare_20_flop0/D``
+     - +54.1 ps
+     - at least +10 ps
+   * - Hold at FF, ``spare_20_flop0/SI``
+     - +24.2 ps
+     - at least +10 ps
+   * - Hold at FF, ``position.low_carry[1]/SI``
+     - +25.8 ps
+     - at least +10 ps
+   * - Pins over Liberty's slew or capacitance limit
+     - 0
+     - 0
+   * - Clock-pin slew at TT, whole block
+     - 53.3 ps
+     - at most 60 ps
+   * - Clock-pin slew at TT, ``clknet_4_11_0_core_clk_regs``
+     - 33.0 ps
+     - at most 55 ps
+   * - Largest clock arrival move off the joined leaf, SS and FF
+     - +0.132 ps (``position.lane_position[0][75]``, SS)
+     - at most 0.5 ps
+   * - Clock arrival moves on the joined leaf
+     - +1.4 to +2.2 ps (8 registers, SS and FF)
+     - not limited
+
+Implementation
+~~~~~~~~~~~~~~
+
+- ECO 3 starts from ECO 2's final database and runs in a root of its own,
+  ``build/eco3``. The frozen RTL, constraints and flow scripts stay as they
+  are.
+- ``make eco3-stage`` runs the choice of group and leaf
+  (eco/eco3/choose.tcl), the trial join (eco/eco3/trial.tcl), the new
+  connections (eco/eco3/eco.tcl), the scratch route and the splice, and the
+  timing round with the arrival comparison. Its checked database takes the
+  place of the clock stage that the frozen final stage reads.
+- The used spares keep ``dont_touch``, so later stages leave them alone.
+- The frozen final stage runs in ``build/eco3``, and the base's view rules
+  write the views from its final database into ``build/eco3/views``.
+
+Sign-off
+~~~~~~~~
+
+ECO 3 is signed off as a level of its own, ``maggiore_eco3``, with the same
+locked limits as ``maggiore``. Its ``[frozen]`` table takes ECO 2's final
+database as the start and keeps the ports, pins, pin order, outline, base
+layers and clock tree. Its exception names ``spare_20_flop0`` alone, because
+its clock pin joins a leaf and the ``clock_tree`` item counts it as a new
+sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal or margin
+     - Limit
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``,
+       ``cells_resized``
+     - 0
+   * - ``nets_rerouted``
+     - at most 60
+   * - Block power without the SRAMs, workload run at TT
+     - at most 11.25 mW, release 1.1's goal
+   * - Setup at SS
+     - at least +28 ps
+   * - Hold at FF
+     - at least +10 ps
+   * - Clock-pin slew at TT
+     - at most 60 ps
+   * - SLVT share, port skew
+     - As at release 1.3
+
+The goal of 60 nets lies below the router's collateral in either earlier
+ECO. With the other nets held as special wiring the collateral falls to
+nearly none, and the record splits the changed nets by cause (Design review,
+finding 26).
+
+The ``busy`` synchronizer's crossing entry names ``spare_20_flop0``, since the
+final netlist holds no register named ``core_busy`` (Design review, finding
+28). The level's views are committed in ``views/eco3/`` and checked by its
+own rebuilt entries. ``make signoff`` builds and signs off the four levels.
+
+Verification
+~~~~~~~~~~~~
+
+- The sign-off runs the bench on ECO 3's patched RTL and on the netlists, ECO
+  3's final netlist among them, and compares that netlist with the patched
+  RTL's.
+- The bench run ``stalls`` sweeps the edge at which the job's last beat
+  leaves over eleven ``core_clk`` cycles, which spans a ``ring_clk`` period,
+  and places updates at the second, third and fourth ring edges after it
+  (Design review, finding 27).
+- ``make eco3-own-checks`` runs the own checks on ECO 3's final files. The
+  scan shift goes through every chain, with the new flip-flop in its chain.
+  The spare tie check lets only the listed used spares leave their tie net.
+  The four-state reset run covers the patched RTL and both netlists. The
+  keep-out, the SLVT share and the clock-arrival comparison are checked
+  again, and the GDS is compared layer by layer with release 1.3's, where no
+  layer below M1 may differ.
+- ``make eco3-check-views`` requires a LEF equal to release 1.3's and no arc
+  new or missing against release 1.3's models, and lists every arc that moves
+  by more than 1 ps with its cause.
+
+The results of ECO 3's runs are recorded in runs/18-release-1.4.
+
+Later metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ECO 3, 26 groups are whole, and group 20 keeps ``flop1``, both NAND2,
+both NOR2, both inverters, the buffer, the AOI22, the XOR2 and both delay
+cells on ``spare_20_low``. That leaves 53 spare flip-flops. The table under
+Spare groups marks the two cells that ECO 3 used.
+
+A later change follows the metal-only change procedure of ECO 2, whose steps
+3 and 6 hold the leaf rule, the scratch route and the arrival comparison of
+ECO 3. The stage's scripts work by query and from lists of nets, so the
+choice, the trial join, the scratch route, the splice and the comparison can
+be run again for other cells and nets.

@@ -289,6 +289,56 @@ are for routed runs only. Area is standard-cell area without taps, in um2.
      - 37,621
      - 5,198
      - 17-release-1.3
+   * - ECO 3, leaf rerouted whole (group 20, NAND2 pair), development build
+     - ECO stage, arrival comparison failed (1.58 ps off the leaf)
+     - +47.9
+     - 0
+     - +10.4
+     - 0
+     - not run
+     - 37,621
+     - 5,198
+     - 18-release-1.4
+   * - ECO 3, kept nets with stubs, ``out_valid`` from the scan stitch's delay cell
+     - GDS, sign-off failed electrical (376 ps slew)
+     - +47.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 37,621
+     - 5,198
+     - 18-release-1.4
+   * - ECO 3, OAI22 on the output port's net
+     - GDS, timing model check failed (``out_valid`` arcs)
+     - +47.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 37,621
+     - 5,198
+     - 18-release-1.4
+   * - ECO 3, group 14 by its longest wire, scratch run
+     - ECO stage, arrival comparison failed (0.58 ps off the leaf)
+     - +47.9
+     - 0
+     - +10.4
+     - 0
+     - not run
+     - 37,621
+     - 5,198
+     - 18-release-1.4
+   * - ECO 3, OAI22 at the port buffer's input, release build
+     - GDS
+     - +47.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 37,621
+     - 5,198
+     - 18-release-1.4
 
 Records of checks that are not flow runs: 07-surviving-mutants (bounded
 proofs that mutants 3 and 102 change nothing that the lanes receive),
