@@ -1625,7 +1625,7 @@ clock-to-output arc at SS and 103 ps to its slew, and the timing model then
 no longer matched the database. From the buffer's input the port keeps its
 net, and its timing model still describes it, but the inverter drives
 17.4 fF with 223 ps of slew at SS. The port's clock-to-output arc is
-102.9 ps slower at SS and 48.0 ps at FF, and the port keeps 282.5 ps of slack
+up to 103.4 ps slower at SS and 44.3 ps at FF, and the port keeps 282.5 ps of slack
 against its 376 ps output delay (Integration notes, Release 1.4).
 
 Before routing, hold at FF was estimated at 24.1 ps at the new scan input and
@@ -1701,6 +1701,15 @@ earlier at SS, which the arrival comparison failed. The same comparison
 rejected group 14, whose shorter longest wire brought three 60 um wires into
 the job synchronizer and moved 12 ``job_word`` registers by 0.58 ps. The wire
 lengths are given in runs/18-release-1.4.
+
+.. figure:: images/eco3_nets.png
+   :width: 100%
+   :alt: ECO 3's nine changed nets highlighted between group 20 and the output port
+
+   The nine changed nets of ECO 3 over the cells, from x 68 to 212 um and y 58
+   to 92 um, drawn from the final database (make doc/images/eco3_nets.png).
+   Group 20 sits at the left, and the ``out_valid`` stub runs east to the
+   inverter in front of the port's buffer.
 
 Timing round
 ~~~~~~~~~~~~

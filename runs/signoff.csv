@@ -56,7 +56,7 @@ maggiore_eco2,wire_length_um,257224
 maggiore_eco3,bench_latency_cycles,9
 maggiore_eco3,bench_stalled_rate_pct,100.063
 maggiore_eco3,bench_sustained_rate_pct,100
-maggiore_eco3,block_power_mw,10.1564
+maggiore_eco3,block_power_mw,10.1563
 maggiore_eco3,cell_area_um2,5197.62
 maggiore_eco3,core_area_um2,26810.9
 maggiore_eco3,die_area_um2,28283.1
@@ -70,4 +70,4 @@ maggiore_eco3,power_mw,49.3913
 maggiore_eco3,setup_slack_ns,0.04792
 maggiore_eco3,synth_cells,36853
 maggiore_eco3,timed_endpoints,20238
-maggiore_eco3,wire_length_um,257435
+maggiore_eco3,wire_length_um,257428
