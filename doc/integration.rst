@@ -1035,9 +1035,10 @@ Later resets of either domain may come in any order.
 A core reset does not reach the controller, and sample beats carry no job
 identity. The controller must therefore treat a core reset, and a go reported
 as lost (``go_lost``, bit 108 of the read-back), as the end of the segment it
-was sending. It stops offering that segment's beats and writes the next go
-only after that. Otherwise the next job takes the left-over beats as its own.
-The top level must let the controller know of every core reset of the block.
+was sending, by the rule and deadline of Interface, Resets, which also covers a
+ring reset while a go may be pending. Otherwise the next job takes the
+left-over beats as its own. The top level must let the controller know of
+every core reset of the block.
 
 Flow control and latency
 ------------------------
@@ -1078,9 +1079,8 @@ mod 2`` of beat ``floor(k / 2)``, and the beats of a job leave in order.
      - Bench run ``stalls``, runs/15-release-1.1 whole sign-off run
 
 A segment longer than 512 beats waits for its first 512 beats before its first
-points (Interface, Throughput and latency). Each cycle with ``out_ready`` low
-inside that window holds every stage for one edge, and so delays the beat by a
-cycle.
+points (Interface, Throughput and latency). ``out_ready`` delays the first
+beat only when it is low in the cycles that the latency rule there names.
 
 Scan
 ----

@@ -278,6 +278,7 @@ one-cycle pulse.
 The status bits 106 to 110 are sampled in the ring domain. ``busy`` and
 ``coefficient_error`` come from the core through two-flop synchronizers, and
 an update loads the value that a synchronizer held before the update's edge.
+Bits 107 to 109 read back as they stand after steps 1 to 3 of this update.
 ``coefficient_error`` lags the core by up to three ``ring_clk`` cycles. The
 job registers are not reset and read back undefined until first written.
 
@@ -451,6 +452,9 @@ head of the buffer is handled as follows.
    * - sample
      - job running, beats still due
      - Written to the tile buffers when a tile is free
+   * - sample
+     - job running, all its sample beats taken
+     - Waits for the next job
    * - coefficient
      - no job running
      - Written to every lane's table
@@ -464,8 +468,9 @@ head of the buffer is handled as follows.
      - job running, all sample beats taken
      - Waits until the job ends, then written
 
-``coefficient_error`` is cleared when the next job starts. When the buffer is
-full, ``tile_ready`` is low.
+``coefficient_error`` is cleared when the next job starts and by a core reset.
+When the buffer is full, ``tile_ready`` is low. ``tile_valid`` may fall, and
+the beat may change, before the beat is taken.
 
 Resets
 ------
@@ -519,7 +524,8 @@ domain have no such order.
      - idle
      - No effect on the ring; a running job ends
    * - core
-     - request raised, not yet seen by the core
+     - request raised, not yet taken by the core (also one that waits behind
+       a running job)
      - After its reset the core answers the request without taking the job;
        the ring sets ``go_lost``
    * - core
@@ -531,23 +537,34 @@ domain have no such order.
      - request withdrawn, acknowledge still high
      - The job ends with the reset; the handshake returns to idle
    * - ring
-     - request raised, not yet seen by the core
+     - request raised, not yet taken by the core (also one that waits behind
+       a running job)
      - The request is withdrawn; the job does not start
    * - ring
-     - request seen by the core
+     - request taken by the core (acknowledge raised)
      - The job runs as written; the handshake returns to idle
    * - both
      - any
      - No job runs; the handshake is idle when both resets have ended
 
+In the ring rows the ring clears the request at edge ``k + 2`` of the ring
+reset, and the core can still take it up to its third ``core_clk`` edge after
+that edge, but never later.
+
 After its reset the core takes a request only once it has seen it low. A
-pending request found high after a core reset is answered and dropped.
+request raised by an update in the core reset, before edge ``j``, is answered
+and dropped with ``go_lost``, and one raised after edge ``j`` is taken. One
+that reaches the core's synchronizer within its sampling window at edge ``j``
+can go either way.
 
 A core reset does not reach the controller. The controller must treat a core
 reset, and a go reported as lost, as the end of the segment it was sending: it
-stops offering that segment's beats and writes the next go only once it has
-done so. Sample beats carry no job identity, so beats left over from a
-cancelled segment would otherwise be taken by the next job.
+offers none of that segment's beats from cycle ``j + 2`` on, and writes the
+next go only once it has stopped. Sample beats carry no job identity, so beats
+left over from a cancelled segment would otherwise be taken by the next job.
+
+A ring reset reports no withdrawn go, so a host that resets the ring while a go
+may be pending must also reset the core and cancel the segment.
 
 Scan
 ----
