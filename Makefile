@@ -90,14 +90,35 @@ function:
 	signoff run signoff/maggiore.toml -j $(THREADS) --out build/signoff/function --only $(FUNCTION_CHECKS)
 
 # CONTINUOUS INTEGRATION
-# The flow runs through placement only, and the ECO level through the synthesis of its patched RTL; routing
-# and the whole sign-off take hours and run under make signoff.
+# The flow runs through placement only, and the ECO levels through the synthesis of their patched RTL;
+# routing and the whole sign-off take hours and run under make signoff. ECO 2 gets the lock and design
+# checks alone, because its RTL, bench and cases are ECO 1's patched copies, which eco1-function checks.
+# Four lanes run side by side, each step with its log, exit status and time under build/ci, after the
+# patched copies that several lanes read. The sign-off runs take 4 threads each and the proof one.
+CI_LOGS := build/ci
+CI_FLOW_STEPS := place check_floorplan check_floorplan_fails early
+CI_FUNCTION_STEPS := function eco1-model-test eco1-function
+CI_ECO3_STEPS := model-test eco3-function eco2-function
+CI_PROOF_STEPS := job-sync-proof job-sync-proof-fails eco1-early eco2-early eco3-early
+CI_STEPS := model-test function place check_floorplan check_floorplan_fails early eco1-model-test \
+  eco1-function eco1-early eco2-function eco2-early eco3-function eco3-early job-sync-proof job-sync-proof-fails
+
+# $(call ci_lane,steps): runs make rules one after another, each with its log, status and seconds in build/ci.
+ci_lane = for step in $(1); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status; \
+	  echo $$(($$(date +%s) - start)) > $(CI_LOGS)/$$step.seconds; \
+	done
+
 ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory eco1-root eco3-root
+	@{ $(call ci_lane,$(CI_FLOW_STEPS)); } & { $(call ci_lane,$(CI_FUNCTION_STEPS)); } & \
+	  { $(call ci_lane,$(CI_ECO3_STEPS)); } & { $(call ci_lane,$(CI_PROOF_STEPS)); } & wait
 	@passed=0; failed=0; failures=""; \
-	for step in model-test function place check_floorplan check_floorplan_fails early \
-	  eco1-model-test eco1-function eco1-early eco2-function eco2-early eco3-function eco3-early; do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step ($$(cat $(CI_LOGS)/$$step.seconds 2>/dev/null) s)"; cat $(CI_LOGS)/$$step.log; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	echo "ci:$$failures"; \
@@ -204,6 +225,26 @@ doc/images/spares_eco2.png: $(ECO2_FLOW)/final.odb eco/eco2/spare_picture.py eco
 	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)" \
 	  -r eco/eco2/spare_picture.py
 	rm -f $(basename $@).gds
+
+# JOB-START HANDSHAKE PROOF
+# job_sync alone, with either reset in any cycle and any phase of the two clocks (about 3 minutes). The
+# check must also fail on a copy of job_sync whose ring reset leaves the request raised, at the property
+# that a withdrawn go never starts.
+JOB_SYNC_FORMAL := build/formal/job_sync
+KEPT_REQUEST := $(JOB_SYNC_FORMAL)/kept_request
+
+.PHONY: job-sync-proof job-sync-proof-fails
+job-sync-proof:
+	OUT=$(JOB_SYNC_FORMAL)/proof tests/formal/run_job_sync.sh
+
+job-sync-proof-fails:
+	mkdir -p $(KEPT_REQUEST)
+	sed "/request <= 1'b0;/d" rtl/job_sync.sv > $(KEPT_REQUEST)/job_sync.sv
+	[ "$$(diff rtl/job_sync.sv $(KEPT_REQUEST)/job_sync.sv | grep -c '^<')" = 1 ]
+	! JOB_SYNC=$(KEPT_REQUEST)/job_sync.sv TASKS=prove OUT=$(KEPT_REQUEST) tests/formal/run_job_sync.sh > $(KEPT_REQUEST)/run.log 2>&1
+	cat $(KEPT_REQUEST)/run.log
+	grep -q "failed assertion .* at job_sync_check.sv:$$(grep -n 'assert (!withdrawn)' tests/formal/job_sync_check.sv | cut -d: -f1)\." \
+	  $(KEPT_REQUEST)/run.log
 
 # SURVIVING MUTANTS
 # Bounded checks that mutants 3 and 102 change nothing that the lanes receive. The same checks must fail on

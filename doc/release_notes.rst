@@ -76,8 +76,9 @@ The make rules of ECO 3 run in build/eco3:
   spare ties with the used spares listed, the clock-arrival comparison and
   the GDS layer comparison. ``make eco3-check-views`` compares the abstract
   and every arc with release 1.3's.
-- CI runs the ECO 3 level's lock and design checks (``make eco3-function``)
-  and its early sign-off on the patched RTL's netlist (``make eco3-early``).
+- CI runs the ECO 3 level's function checks, with bench, coverage and
+  mutants (``make eco3-function``), and its early sign-off on the patched
+  RTL's netlist (``make eco3-early``).
 - ``make signoff`` builds the four levels, runs the four sign-offs and the
   four levels' own checks side by side, then the four levels' view checks,
   and hashes the base's, ECO 1's and ECO 2's databases before and after

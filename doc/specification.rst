@@ -1105,6 +1105,8 @@ Resets).
        lost
      - ``core_reset`` (``go_lost`` expected for a reset before the core can
        see the request), ``job_sync.sby``
+   * - A request withdrawn by a ring reset never starts a job
+     - ``ring_reset`` (the job that does or does not start), ``job_sync.sby``
    * - Scan inputs have no effect while ``scan_en`` is 0
      - Every bench run toggles ``scan_in`` at random, on the RTL and on the
        netlists
@@ -1125,6 +1127,22 @@ Some rules are covered less than fully:
   the sign-off command on the netlists.
 - The handshake sweeps run at one phase between the two clocks for each seed.
   Other phases rest on ``job_sync.sby``.
+
+``make job-sync-proof`` runs ``job_sync.sby`` on ``job_sync`` alone, and CI
+runs it. The proof (abc pdr) and a bounded check of 40 steps (smtbmc z3) must
+pass, and five reachability runs must fail with a trace. With either reset
+raised in any cycle and the two clocks in any phase, the proof shows that
+every job start answers a go that the ring launched and that no core reset has
+cut, that it takes the job word written at that go's update, that the job
+parameters change only at a start, that a go is reported lost only after a
+core reset, and that a go withdrawn by a ring reset starts no job later than
+the third core edge after the ring edge that clears its request. The
+reachability runs show a start, a lost go, a start after a lost go, a ring
+reset that withdraws a go, and a start at that third edge. The bounded check
+does not reach a withdrawn go (the first comes at step 44), so that property
+rests on the proof. ``make job-sync-proof-fails`` shows the proof failing at
+that property on a copy of ``job_sync`` whose ring reset leaves the request
+raised.
 - A ring update in a cycle in which the ring is in reset is reached only by
   the sweep offsets at the update edge, and its outcome is checked through the
   job that does or does not start.

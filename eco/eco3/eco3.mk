@@ -118,10 +118,10 @@ eco3-views-commit: $(ECO3_FLOW)/final.odb
 	$(MAKE) --no-print-directory views-commit $(ECO3_VIEW_SETTINGS)
 
 # FUNCTION
-# The level's lock, design and bench checks read the patched copies in build/eco3. The level is not placed
-# in CI, so its early sign-off reads the patched RTL's netlist.
+# The level's function checks read the patched copies in build/eco3. The level is not placed in CI, so its
+# early sign-off reads the patched RTL's netlist.
 eco3-function: $(ECO3)/root.done
-	signoff run signoff/maggiore_eco3.toml -j $(THREADS) --out build/signoff/eco3_function --only lock,design
+	signoff run signoff/maggiore_eco3.toml -j $(THREADS) --out build/signoff/eco3_function --only $(FUNCTION_CHECKS)
 
 eco3-early: $(ECO3_FLOW)/synth.v
 	signoff run signoff/maggiore_eco3.toml --out build/signoff/eco3_early --early $(ECO3_FLOW)/synth.v

@@ -1,5 +1,6 @@
 module job_sync_check #(
   parameter int RATIO = 4,
+  parameter int WITHDRAW_EDGES = 3,
   parameter int REACH = 0
 ) (
   input logic         ring_toggle,
@@ -117,6 +118,7 @@ module job_sync_check #(
   // A job start and a go lost are counted once, at the step of the edge that
   // loads them.
   logic         ring_clk_previous = 1'b0;
+  logic         ring_rst_previous = 1'b1;
   logic         core_clk_previous = 1'b0;
   logic         launch_toggle_previous = 1'b0;
   logic         core_rst_previous = 1'b1;
@@ -128,6 +130,8 @@ module job_sync_check #(
   logic         start;
   logic         lost;
   logic         core_reset_begins;
+  logic         withdraw;
+  logic         withdrawn;
 
   assign ring_edge = ring_clk && !ring_clk_previous;
   assign core_edge = core_clk && !core_clk_previous;
@@ -135,19 +139,29 @@ module job_sync_check #(
   assign start = core_edge && job_start;
   assign lost = ring_edge && go_lost;
   assign core_reset_begins = core_rst && !core_rst_previous;
+  assign withdraw = ring_edge && ring_rst_previous;
 
   // BOOKKEEPING
   // outstanding: a launched go that no start has used and that no core reset
-  // has begun after. reset_since_launch: a core reset has been seen since the
-  // last launch. word_age: steps since job_word last changed, saturating.
+  // has begun after. withdraw_age: core edges since a ring edge in reset
+  // cleared the request of an outstanding go, while no start or launch has
+  // followed. The core may take such a request for WITHDRAW_EDGES core edges,
+  // while the fall passes its synchronizer, and never after.
+  // reset_since_launch: a core reset has been seen since the last launch.
+  // word_age: steps since job_word last changed, saturating.
   logic         outstanding = 1'b0;
+  logic         withdrawing = 1'b0;
+  logic [2:0]   withdraw_age = '0;
   logic         reset_since_launch = 1'b0;
   logic [2:0]   word_age = '0;
   logic         params_valid = 1'b0;
   logic         lost_seen = 1'b0;
 
+  assign withdrawn = withdrawing && withdraw_age >= WITHDRAW_EDGES;
+
   always @($global_clock) begin
     ring_clk_previous <= ring_clk;
+    ring_rst_previous <= ring_rst;
     core_clk_previous <= core_clk;
     launch_toggle_previous <= launch_toggle;
     core_rst_previous <= core_rst;
@@ -158,6 +172,15 @@ module job_sync_check #(
       outstanding <= 1'b1;
     else if (start || core_reset_begins)
       outstanding <= 1'b0;
+
+    if (launch || start) begin
+      withdrawing <= 1'b0;
+    end else if (withdraw && outstanding && !withdrawing) begin
+      withdrawing <= 1'b1;
+      withdraw_age <= '0;
+    end else if (withdrawing && core_edge && withdraw_age != 3'd7) begin
+      withdraw_age <= withdraw_age + 1'b1;
+    end
 
     if (core_rst)
       reset_since_launch <= 1'b1;
@@ -179,13 +202,15 @@ module job_sync_check #(
   // PROPERTIES
   // REACH selects a run that instead claims an event never happens, so that
   // its failure shows the event reached: 1 a job start, 2 a go lost, 3 a
-  // job start after a go lost.
+  // job start after a go lost, 4 a ring reset withdrawing an outstanding go,
+  // 5 a job start at the last core edge at which a withdrawn go can start.
   always @* begin
     if (REACH == 0) begin
       if (start) begin
         assert (outstanding);
         assert (job_params == launched_word);
         assert (word_age >= 3'd4);
+        assert (!withdrawn);
       end
       if (params_valid && !start)
         assert (job_params == job_params_previous);
@@ -198,6 +223,10 @@ module job_sync_check #(
       assert (!lost);
     if (REACH == 3)
       assert (!(start && lost_seen));
+    if (REACH == 4)
+      assert (!(withdraw && outstanding && !withdrawing));
+    if (REACH == 5)
+      assert (!(start && withdrawing && withdraw_age == WITHDRAW_EDGES - 1));
   end
 
 endmodule

@@ -14,7 +14,8 @@ sed -e "s#^metastable_synchronizer.sv#$here/metastable_synchronizer.sv#" \
 # The proof and the bounded check must pass. A reachability run claims that
 # its event never happens, so it must fail with a trace.
 status=0
-for task in prove bmc reach_start reach_lost reach_restart; do
+tasks=${TASKS:-"prove bmc reach_start reach_lost reach_restart reach_withdraw reach_late_start"}
+for task in $tasks; do
   (cd "$out" && sby -f job_sync.sby "$task" > "$task.log" 2>&1) || true
   verdict=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$out/$task.log" | tail -1)
   case $task in

@@ -73,9 +73,13 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model checks, the sign-off command's function checks, the flow
-through placement with the floorplan and scan check, and the early sign-off.
-The release notes list what it adds for each ECO level.
+It runs the model checks; the sign-off command's function checks (lock,
+design, bench, coverage and mutants) on the base, ECO 1 and ECO 3, and the
+lock and design checks on ECO 2, whose RTL and bench are ECO 1's; the flow
+through placement with the floorplan and scan check; the early sign-off of
+every level; and the job-start handshake proof with its failure
+demonstration (`make job-sync-proof job-sync-proof-fails`). Its steps run in
+four lanes side by side, with their logs in build/ci.
 
 `make place` builds the placed database, `make final` the routed database
 and its GDS, and `make views` the hand-off views in build/views. `make
