@@ -1140,7 +1140,8 @@ the third core edge after the ring edge that clears its request. The
 reachability runs show a start, a lost go, a start after a lost go, a ring
 reset that withdraws a go, and a start at that third edge. The bounded check
 does not reach a withdrawn go (the first comes at step 44), so that property
-rests on the proof. ``make job-sync-proof-fails`` shows the proof failing at
+rests on the proof. A single run of the bounded check at 60 steps passed
+(runs/19-ci-function-and-handshake-proof), and is not repeated in CI. ``make job-sync-proof-fails`` shows the proof failing at
 that property on a copy of ``job_sync`` whose ring reset leaves the request
 raised.
 - A ring update in a cycle in which the ring is in reset is reached only by

@@ -342,8 +342,10 @@ are for routed runs only. Area is standard-cell area without taps, in um2.
 
 Records of checks that are not flow runs: 07-surviving-mutants (bounded
 proofs that mutants 3 and 102 change nothing that the lanes receive),
-08-reset-scan-walk (the reset, scan and four-state rules against their runs)
-and 09-views (the hand-off views as the top level reads them).
+08-reset-scan-walk (the reset, scan and four-state rules against their runs),
+09-views (the hand-off views as the top level reads them) and
+19-ci-function-and-handshake-proof (the ECO 3 level's function checks in CI,
+and the job-start handshake proof with its ring-reset property).
 
 ``LANES`` is 2. The count of the first synthesis set it (01-first-synthesis).
 
