@@ -1,8 +1,9 @@
 CI function checks of ECO 3 and the handshake proof
 ===================================================
 
-Two checks that the project relies on were weaker than the CI rule of the
-requirements. CI ran only the lock and design checks on the ECO 3 level,
+Two checks that the project relies on were weaker than our CI rule, which
+runs bench, coverage and mutants on every landing. CI ran only the lock and
+design checks on the ECO 3 level,
 which is the level that ships as release 1.4, so its bench, coverage and
 mutants ran only under ``make signoff``. The job-start handshake proof
 (``tests/formal/job_sync.sby``) had no make rule at all, and its record of
